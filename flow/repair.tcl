@@ -27,6 +27,9 @@ report_stage repair_before
 # miss setup once extracted, and these have hold slack to give.
 snapshot
 global_route -start_incremental
+if {$::env(BLOCK_CLOCK_MASTERS) ne ""} {
+    source flow/clock_trim.tcl
+}
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 
 # Flat timing of both levels counts the port budgets from the mean clock arrival

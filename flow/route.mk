@@ -38,7 +38,8 @@ MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 MEMORY_CLOCK_REACH  = 50
 CLOCK_DETACHED      = $(SRAM_MASTER) $(TABLE_MASTER)
 # Hardened blocks whose clock pins are delayed to meet the top's registers
-# (flow/block_clock.tcl); none in a level without blocks
+# (flow/block_clock.tcl), and whose delay chains are trimmed on the routed
+# layout (flow/clock_trim.tcl); none in a level without blocks
 BLOCK_CLOCK_MASTERS ?=
 BLOCK_CLOCK_BUFFER  = BUFx4_ASAP7_75t_R
 BLOCK_CLOCK_MAX_BUFFERS = 8
@@ -96,7 +97,7 @@ route:        $(RESULTS)/5_2_route.odb
 final:        $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
 views:        $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-ROUTE_SETTINGS := flow/route.mk flow/common.tcl flow/routed_common.tcl flow/rcx.tcl flow/block_clock.tcl flow/channels.tcl flow/reroute.tcl $(SETTINGS) $(BLOCK_VIEWS) $(SYNCHRONIZERS)
+ROUTE_SETTINGS := flow/route.mk flow/common.tcl flow/routed_common.tcl flow/rcx.tcl flow/block_clock.tcl flow/block_timing.tcl flow/clock_trim.tcl flow/channels.tcl flow/reroute.tcl $(SETTINGS) $(BLOCK_VIEWS) $(SYNCHRONIZERS)
 
 # $(1) stage, $(2) script, $(3) input, $(4) step of the script
 define routed_stage
