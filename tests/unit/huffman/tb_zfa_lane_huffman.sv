@@ -88,6 +88,7 @@ module tb_zfa_lane_huffman;
   int           rereads;
   int           spares;
   int           empty_closes;
+  int           held_lasts;
   int           idle_cycles;
   logic         held_req;
   logic [6:0]   held_row;
@@ -106,6 +107,7 @@ module tb_zfa_lane_huffman;
     rereads        = 0;
     spares         = 0;
     empty_closes   = 0;
+    held_lasts     = 0;
     idle_cycles    = 0;
     held_req       = 1'b0;
     held_row       = '0;
@@ -140,6 +142,8 @@ module tb_zfa_lane_huffman;
       rereads      += int'(!dut.advance && dut.wait_valid);
       spares       += int'(dut.spare_valid);
       empty_closes += int'(dut.emit_close);
+      held_lasts   += int'(dut.spare_valid && ((dut.pair_valid && dut.pair_last) ||
+                                               (dut.code_valid && dut.code_last)));
       idle_cycles  += int'(dut.coding && dut.advance && !dut.emit && !dut.emit_close);
 
       if (pk_valid && pk_ready) begin
@@ -326,9 +330,10 @@ module tb_zfa_lane_huffman;
     end
 
     errors += monitor_errors;
-    $display("events: %0d primes, %0d aligned rows without a read, %0d table rereads, %0d spare fields, %0d empty streams",
-             primes, open_reads, rereads, spares, empty_closes);
-    if (primes == 0 || open_reads == 0 || rereads == 0 || spares == 0 || empty_closes == 0) begin
+    $display("events: %0d primes, %0d aligned rows without a read, %0d table rereads, %0d spare fields, %0d empty streams, %0d last fields held",
+             primes, open_reads, rereads, spares, empty_closes, held_lasts);
+    if (primes == 0 || open_reads == 0 || rereads == 0 || spares == 0 || empty_closes == 0 ||
+        held_lasts == 0) begin
       $display("FAIL: an event was never reached");
       errors++;
     end

@@ -87,6 +87,7 @@ module tb_zfa_lane_sequence;
   int busy_cycles = 0;
   int coded_sequences = 0;
   int refused_offers = 0;
+  int refused_bubbles = 0;
 
   logic [31:0] random_state;
 
@@ -182,6 +183,14 @@ module tb_zfa_lane_sequence;
     refused_field <= {pk_last, pk_close, pk_count, pk_bits};
   end
 
+  // Refusals while the fetch stage is empty, which it must stay until the
+  // stages move. The lane's own benches never refuse a field.
+  always @(posedge clk) begin
+    if (rst_n && !start && pk_valid && !pk_ready && !dut.fetch_valid) begin
+      refused_bubbles <= refused_bubbles + 1;
+    end
+  end
+
   // ====================================================================
   // Section driver
   // ====================================================================
@@ -264,9 +273,10 @@ module tb_zfa_lane_sequence;
     if (refuse > 0 && refused_offers != sections_total) begin
       fail($sformatf("%0d of %0d sections offered a field while refused", refused_offers, sections_total));
     end
+    if (ready < 100 && refused_bubbles == 0) fail("no refusal with an empty fetch stage");
 
-    $display("sequence %s seed=%0d grant=%0d ready=%0d: %0d sections, %0d sequences, %0d fields, %0d cycles from start to done",
-             vectors, seed, grant, ready, sections_done, coded_sequences, field_index, busy_cycles);
+    $display("sequence %s seed=%0d grant=%0d ready=%0d: %0d sections, %0d sequences, %0d fields, %0d cycles from start to done, %0d refusals with an empty fetch stage",
+             vectors, seed, grant, ready, sections_done, coded_sequences, field_index, busy_cycles, refused_bubbles);
     if (errors == 0) begin
       $display("PASS");
     end else begin
