@@ -228,30 +228,30 @@ meet its transition limit.
 =============================
 
 The top keeps the six lanes on its clock tree, and after the tree each
-lane's clock pin takes one or two ``BUFx4_ASAP7_75t_R``, so that the
-lane's registers are clocked near the top's registers on the mean. A
-lane's mean is its pin's arrival plus the middle of its timing model's
-insertion delay. The arrivals of run 36 against the top registers' mean
-(679.8 ps at SS and 421.3 ps at FF) are listed below.
+lane's clock pin takes a chain of one or two ``BUFx4``, so that the lane's
+registers are clocked near the top's registers on the mean. On the routed
+layout each chain buffer takes the RVT, LVT or SLVT cell of the same
+footprint that brings its lane nearest, and a lane still early takes one
+more buffer. A lane's mean is its pin's arrival plus the middle of its
+timing model's insertion delay. The arrivals of run 39 against the top
+registers' mean (679.8 ps at SS and 421.3 ps at FF) are listed below.
 
-.. table:: Lane registers' mean clock arrival against the top's, run 36
+.. table:: Lane registers' mean clock arrival against the top's, run 39
 
    ============== ============= ============= ==============================
    Lane           Slow corner   Fast corner   Place
    ============== ============= ============= ==============================
-   ``g_lane[0]``  -7.6 ps       -7.3 ps       North row, west
-   ``g_lane[1]``  -11.9 ps      -4.0 ps       North row, middle
-   ``g_lane[2]``  +7.0 ps       +4.0 ps       North row, east
-   ``g_lane[3]``  +18.4 ps      +5.6 ps       South row, west
-   ``g_lane[4]``  +19.0 ps      +11.8 ps      South row, middle
-   ``g_lane[5]``  +12.7 ps      +8.4 ps       South row, east
+   ``g_lane[0]``  +2.0 ps       +2.9 ps       North row, west
+   ``g_lane[1]``  -4.5 ps       +4.7 ps       North row, middle
+   ``g_lane[2]``  -0.5 ps       +1.8 ps       North row, east
+   ``g_lane[3]``  +0.2 ps       +0.3 ps       South row, west
+   ``g_lane[4]``  -5.0 ps       +4.3 ps       South row, middle
+   ``g_lane[5]``  -1.9 ps       +3.9 ps       South row, east
    ============== ============= ============= ==============================
 
-The lanes' clock pins see the clock at 361 to 390 ps at SS and 229 to
-246 ps at FF. The target is 10 ps at both corners and is missed by up to
-9.0 ps, though flat timing of both levels passes hold and setup in both
-modes at both corners. B0 keeps the trees and the buffers at the lanes'
-pins.
+The lanes' clock pins see the clock at 369 to 376 ps at SS and 236 to
+239 ps at FF (early edge), and the target of 10 ps is met at both
+corners. B0 keeps the trees and the chains at the lanes' pins.
 
 5. Power and bumps
 ==================

@@ -994,29 +994,39 @@ targets``. In run 33 each lane took one buffer and met it within 6.0 ps.
 In run 36, with the grid of section 8.1 and the channels closed to M3 and
 M5, the lanes stood 41 to 55 ps ahead at SS after the tree,
 ``g_lane[0]`` and ``g_lane[1]`` took one buffer and the other four two,
-and the target is missed, as listed below.
+and the lanes ended from -11.9 to +19.0 ps at SS after routing. One RVT
+``BUFx4`` is too coarse a step for 10 ps, and a chain that chose among
+RVT, LVT and SLVT buffers at the tree stage changed the placement enough
+that the layout did not route (run 38).
 
-.. table:: Lane registers' mean clock arrival against the top's, run 36
+The chains are therefore trimmed on the routed layout, at the start of
+the post-route repair (``flow/clock_trim.tcl``). The RVT, LVT and SLVT
+``BUFx4`` share one footprint and one set of pins, so a chain buffer can
+change its threshold without a change to the placement or the wires.
+Each chain takes the combination of thresholds that brings its lane
+nearest the top's registers at both corners on the flow's extraction. A
+lane still early by more than 5 ps takes one more buffer at its pin, and
+the combination is chosen again. The post-route repair then repairs setup
+and hold on the trimmed clocks. The arrivals of run 39 are listed below.
 
-   ============== ============= ============= ==============================
-   Lane           Slow corner   Fast corner   Place
-   ============== ============= ============= ==============================
-   ``g_lane[0]``  -7.6 ps       -7.3 ps       North row, west
-   ``g_lane[1]``  -11.9 ps      -4.0 ps       North row, middle
-   ``g_lane[2]``  +7.0 ps       +4.0 ps       North row, east
-   ``g_lane[3]``  +18.4 ps      +5.6 ps       South row, west
-   ``g_lane[4]``  +19.0 ps      +11.8 ps      South row, middle
-   ``g_lane[5]``  +12.7 ps      +8.4 ps       South row, east
-   ============== ============= ============= ==============================
+.. table:: Lane registers' mean clock arrival against the top's, run 39
+
+   ============== ============= ============= ============================= ==================
+   Lane           Slow corner   Fast corner   Chain, pin first              Place
+   ============== ============= ============= ============================= ==================
+   ``g_lane[0]``  +2.0 ps       +2.9 ps       SLVT, SLVT                    North row, west
+   ``g_lane[1]``  -4.5 ps       +4.7 ps       SLVT, SLVT                    North row, middle
+   ``g_lane[2]``  -0.5 ps       +1.8 ps       LVT, RVT                      North row, east
+   ``g_lane[3]``  +0.2 ps       +0.3 ps       SLVT, LVT                     South row, west
+   ``g_lane[4]``  -5.0 ps       +4.3 ps       SLVT, SLVT                    South row, middle
+   ``g_lane[5]``  -1.9 ps       +3.9 ps       LVT, LVT                      South row, east
+   ============== ============= ============= ============================= ==================
 
 A lane's mean is its pin's arrival plus the middle of its view's insertion
 delay. The top registers' mean is 679.8 ps at SS and 421.3 ps at FF, and
-the lanes' pins see the clock at 361 to 390 ps (SS) and 229 to 246 ps
-(FF). One RVT ``BUFx4`` is too coarse a step for 10 ps. A chain that
-chooses among RVT, LVT and SLVT ``BUFx4`` came within 7 ps at the tree
-stage (run 38), but that layout did not route. Flat timing passes in both
-modes at both corners without an allowance (setup +19.0 ps, hold
-+6.0 ps in functional mode).
+the lanes' pins see the clock at 369 to 376 ps (SS) and 236 to 239 ps
+(FF), early edge. Flat timing passes in both modes at both corners
+without an allowance (setup +8.7 ps, hold +5.8 ps in functional mode).
 
 The port band's registers are fed across the north row of lanes. Before
 the band's placement region was removed, the tree builder could not place

@@ -71,6 +71,7 @@ first routed run.
    36   top       routed       6        +18.7     0           +15.9  0          0         11,762      Top transition, sign-off
    37   top       routed       6        +17.3     0           +15.9  0          0         n/a         Top transition
    38   top       detailed     6        stopped   stopped     n/a    n/a        1,216     n/a         Top transition (stopped)
+   39   top       routed       6        +8.5      0           +15.9  0          0         11,762      Top transition, sign-off
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -98,5 +99,7 @@ and wider slew nets on M7. Runs 35 to 37 are recorded in
 ``top_transition.rst``: run 35 is the build of commit e220826 from an
 empty build folder, run 36 the top of commit a0e5200 with run 35's lane,
 run 37 run 36 with a spacing rule in the slew round, and run 38 run
-36 with a finer delay chain at the lanes' clock pins. The other records are ``first_synthesis.rst``,
+36 with a finer delay chain at the lanes' clock pins. Run 39 is the build
+of commit 67e507e, run 36 with its lanes' delay chains trimmed on the
+routed layout, also in ``top_transition.rst``. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

@@ -4,7 +4,7 @@
 .. ======================================================================
 
 =========================================================
-Runs 35 to 38: the top's transition and clock balance
+Runs 35 to 39: the top's transition and clock balance
 =========================================================
 
 1. Run 35 from an empty build folder
@@ -187,3 +187,58 @@ confirm: the check passed (6 of 6 items). The run ended::
 
 Its figures were written to ``runs/signoff.csv`` (power 446.89 mW).
 A whole run with the pending rows removed has not been made.
+
+7. Threshold trim of the delay chains (run 39)
+==============================================
+
+Run 38 showed that a finer step is needed, and that a change to the
+placement before routing moves the crowded M7 crossings over the north
+row. Run 39 therefore keeps run 36's tree, placement and routes, and
+trims the chains on the routed layout, where a buffer's threshold can
+change without a change to its footprint or pins. At the start of the
+post-route repair, on the flow's extraction, each delay buffer ahead of a
+lane's clock pin takes the RVT, LVT or SLVT ``BUFx4`` that brings the
+lane nearest the top's registers at both corners, every combination over
+the chain being timed. A lane still early by more than 5 ps takes one
+more buffer at its pin, and the choice is made again. The post-route
+repair then repairs setup and hold on the trimmed clocks, and its
+incremental route takes the changed nets. The step is
+``flow/clock_trim.tcl`` (commit d86570e). The flow's report of the step::
+
+   block                      SS       FF       SS       FF  chain, pin first
+   g_lane[0].u_lane         -7.5     -5.5     +2.1     +3.9  ..._trim81940 BUFx4_ASAP7_75t_SL, ...63765 BUFx4_ASAP7_75t_SL
+   g_lane[1].u_lane        -11.8     -2.2     -4.5     +5.7  ..._trim81941 BUFx4_ASAP7_75t_SL, ...63767 BUFx4_ASAP7_75t_SL
+   g_lane[2].u_lane         +7.1     +5.9     -0.4     +3.2  ...63770 BUFx4_ASAP7_75t_L, ...63769 BUFx4_ASAP7_75t_R
+   g_lane[3].u_lane        +18.5     +7.5     +0.3     +1.4  ...63772 BUFx4_ASAP7_75t_SL, ...63771 BUFx4_ASAP7_75t_L
+   g_lane[4].u_lane        +19.1    +13.7     -5.0     +5.4  ...63774 BUFx4_ASAP7_75t_SL, ...63773 BUFx4_ASAP7_75t_SL
+   g_lane[5].u_lane        +12.7    +10.1     -2.1     +5.2  ...63776 BUFx4_ASAP7_75t_L, ...63775 BUFx4_ASAP7_75t_L
+
+The flow reads the fast corner with both corners loaded, about 2 ps later
+than ``make targets``, which times one corner a run. Run 39 was first
+tried at four threads from run 36's routed database, and then built by
+``make layout-top`` at commit 67e507e, at eight threads, from the tree
+stage on. The lane came out as run 35 byte for byte, and the top's DEF,
+netlist and parasitics equal the trial's. Ten chain buffers were
+swapped and two added. The incremental route ended with no violation.
+
+.. table:: Run 36 against run 39, flow and checks
+
+   ============================================= =============== ===============
+   Figure                                        Run 36          Run 39
+   ============================================= =============== ===============
+   Setup, flow, SS                               +18.7 ps        +8.5 ps
+   Hold, flow, FF                                +15.9 ps        +15.9 ps
+   Level skew, SS (``make targets``)             -11.9..+19.0 ps -5.0..+2.0 ps
+   Level skew, FF (``make targets``)             -7.3..+11.8 ps  +0.3..+4.7 ps
+   Lane clock pins, spread SS / FF               30.9 / 19.1 ps  7.0 / 4.3 ps
+   Flat setup, functional, SS                    +19.0 ps        +8.7 ps
+   Flat hold, functional, FF                     +6.0 ps         +5.8 ps
+   Flat setup, shift, SS                         +485.9 ps       +485.9 ps
+   Flat hold, shift, FF                          +8.2 ps         +9.8 ps
+   ============================================= =============== ===============
+
+Every target of ``make targets`` passes. Setup lost 10 ps. The worst
+path now runs from ``g_lane[0]``'s ``out_tvalid`` register to the
+spine's ``u_drain.north_chunk``, and ``g_lane[0]`` launches 9.6 ps later
+at SS than in run 36.
+

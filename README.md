@@ -36,9 +36,10 @@ is as follows.
   passed every item of their own (no judged DRC rule broken; static drop
   1.47% on VDD and 1.50% on VSS against 2.0%) and failed only because
   the pending list that the run read at its start still held rows for
-  run 30's faults, which it found stale. Those rows are now removed, so a
-  new whole run of the same layout is expected to pass; it has not been
-  made.
+  run 30's faults, which it found stale. Those rows are now removed.
+  Run 39 (commit 67e507e) trims the lanes' clock delay chains on the
+  routed layout and so changes the top's layout; its whole sign-off has
+  not been completed.
 - **Lane, second stepping (B0)**: the B0 round found nothing to repair
   (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
   left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
@@ -54,9 +55,10 @@ is as follows.
   +19.0 ps). Its sign-off has not been run.
 
 Flat timing of both A0 levels passes both modes at both corners without
-an allowance. Two targets of the project's own are missed: the lanes'
-registers are clocked up to 19.0 ps after the top's (target about 10 ps),
-and the A0 top leaves 17 data pins over the second stepping's 110 ps.
+an allowance, and in run 39 the lanes' registers are clocked within 5.0 ps
+of the top's at both corners. One target of the project's own is missed:
+the A0 top leaves data pins over the second stepping's 110 ps (17 in run
+36).
 Every open item stands in [signoff/pending](signoff/pending) with its
 figure and cause. CI passed all 17 steps at commit a0e5200 from a clean
 clone with an empty HOME, in 1,153 s.
@@ -76,7 +78,7 @@ sign-off also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 | Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.2 ps; flat +6.0 ps | lane +11.7 ps; top +8.2 ps (round); flat +1.0 ps | met |
 | Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 139.0 ps at SS, under 160 ps | lane 98.1 ps; top 130.4 ps, 9 pins over 110 ps (round) | A0 met; B0 top open |
 | Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 17 pins, worst 139.1 ps (OpenRCX) | | open |
-| Level balance | lanes' registers within about 10 ps of the top's | -11.9 to +19.0 ps at SS, -7.3 to +11.8 ps at FF | unchanged | open |
+| Level balance | lanes' registers within about 10 ps of the top's | run 39: -5.0 to +2.0 ps at SS, +0.3 to +4.7 ps at FF (run 36: -11.9 to +19.0 ps at SS) | | met in run 39 |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
 | Lanes | 6 to 8, nearest 190,000 placed cells | 6 | 6 | chosen from the first synthesis |
 | Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,049 without fill and taps (6 x 62,398 + 82,661) | same | over the estimate |
