@@ -256,21 +256,87 @@ own listing in place of the sign-off's report::
 ``make equiv-b0-lane`` and ``make equiv-b0-top`` proved each B0 netlist
 equal to its A0 netlist (exit 0, 8 s and 4 s).
 
-6. Open
-=======
-
-- The top's B0 leaves 9 pins over 110 ps. The nets need repeater sites
-  where they cross the north row, which changes the A0 floorplan.
-- The lane's B0 sign-off is OPEN on its frozen and goals checks, which
-  cannot pass an unchanged level (``signoff/pending``); its other checks
-  are in the README.
-- The top's B0 sign-off and ``make b0-check-top`` with the sign-off's
-  report were not run.
-
-``make b0-flat-timing`` on the B0 lane and the top's second round, with
+``make b0-flat-timing`` on the B0 lane and run 36's second round, with
 10 ps of hold uncertainty, passed all eight checks::
 
    PASS  flat setup func slow: WNS +19.0 ps, TNS 0.0 ps
    PASS  flat hold func fast: WNS +1.0 ps, TNS 0.0 ps, worst between registers +10.9 ps
    PASS  flat setup shift slow: WNS +485.9 ps, TNS 0.0 ps
    PASS  flat hold shift fast: WNS +3.1 ps, TNS 0.0 ps, worst between registers +11.0 ps
+
+6. Top on run 39
+================
+
+The top of run 39 (commit 67e507e) differs from run 36 in its post-route
+repair, which now follows the trim of the lanes' clock chains
+(``runs/top_transition.rst``, section 7). ``make b0`` ran its B0 round
+against the B0 lane's views at 4 threads; the lane's round was not run
+again, since its inputs had not changed. The A0 top reads hold +8.17 ps
+at FF with 10 ps of uncertainty and no end under 3 ps, so again only
+transition was repaired. Its report::
+
+   cells of A0, fill and taps aside     82670
+   cells added                          0
+   cells resized                        27
+   cells moved                          10
+   changed, share of A0 cells           37 (0.04%), limit 5%
+   largest move                         6.507 um (rebuffer45214), limit 10 um
+
+.. table:: Top B0 rounds on OpenRCX's extraction, run 39
+
+   ============================ ========== ========== ==========
+   Figure                       A0         Round 1    Round 2
+   ============================ ========== ========== ==========
+   Setup, SS                    +9.97 ps   +9.91 ps   +9.66 ps
+   Hold, FF, 10 ps uncertainty  +8.17 ps   +8.21 ps   +8.21 ps
+   Worst pin transition         139.0 ps   163.4 ps   165.5 ps
+   Pins over 110 ps             15         15         10
+   Pins over 100 ps             53         28         21
+   Cells resized                           20         10
+   Cells moved                             6          6
+   Nets given the rule                     25         10
+   Nets routed again                       64         28
+   ============================ ========== ========== ==========
+
+The rounds took the count over 110 ps from 15 to 10, but the worst pin
+rose, as in run 36's first round. ``rebuffer59430/A`` read 65.9 ps on
+A0's extraction and 163.4 ps after round 1. Its net, ``net65659``, kept
+its cells and its straight 129 um run on M7, which the router moved from
+x = 377.104 to 379.152 um. Its resistance stayed at 1.9 kohm, and its
+coupling rose from 5.3 to 31.2 fF (total 18.5 to 36.5 fF), so the new
+track lies between two other long runs. In round 2, ``load_slew37168/A``
+rose to 165.5 ps the same way, which is over A0's own limit of 160 ps as
+well.
+
+``make b0-flat-timing`` on the B0 lane and the top's second round passed
+all eight checks::
+
+   PASS  flat setup func slow: WNS +8.4 ps, TNS 0.0 ps
+   PASS  flat hold func fast: WNS +1.0 ps, TNS 0.0 ps, worst between registers +10.9 ps
+   PASS  flat setup shift slow: WNS +485.9 ps, TNS 0.0 ps
+   PASS  flat hold shift fast: WNS +4.8 ps, TNS 0.0 ps, worst between registers +11.0 ps
+
+``make equiv-b0-top`` proved the B0 netlist equal to A0's (exit 0, 4 s),
+and ``make b0-check-bad`` failed all five limits on its bad input, as it
+should.
+
+Run 40 tried to keep such runs apart from the start. Before the global
+route of run 39's tree, each of the 1,250 nets with pins on both sides of
+a lane and within its width took a rule of twice the M7 spacing. The
+global route then began with 120,655 gcell edges short of tracks, against
+37,992 without the rule, and ended with one, but the detours left setup
+at -420.4 ps on global routes after repair, against -61.0 ps. The run was
+stopped there and the rule was not kept.
+
+7. Open
+=======
+
+- The top's B0 leaves 10 pins over 110 ps on run 39, the worst 165.5 ps
+  (run 36: 9, 130.4 ps). The nets need repeater sites where they cross the
+  north row, which changes the A0 floorplan, and the round's reroute puts
+  other long runs between neighbours.
+- The lane's B0 sign-off is OPEN on its frozen and goals checks, which
+  cannot pass an unchanged level (``signoff/pending``); its other checks
+  are in the README.
+- The top's B0 sign-off and ``make b0-check-top`` with the sign-off's
+  report were not run.

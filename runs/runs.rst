@@ -72,6 +72,7 @@ first routed run.
    37   top       routed       6        +17.3     0           +15.9  0          0         n/a         Top transition
    38   top       detailed     6        stopped   stopped     n/a    n/a        1,216     n/a         Top transition (stopped)
    39   top       routed       6        +8.5      0           +15.9  0          0         11,762      Top transition, sign-off
+   40   top       global route 6        -420.4    -17,879.1   +10.0  1          n/a       n/a         Second stepping (stopped)
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -101,5 +102,7 @@ empty build folder, run 36 the top of commit a0e5200 with run 35's lane,
 run 37 run 36 with a spacing rule in the slew round, and run 38 run
 36 with a finer delay chain at the lanes' clock pins. Run 39 is the build
 of commit 67e507e, run 36 with its lanes' delay chains trimmed on the
-routed layout, also in ``top_transition.rst``. The other records are ``first_synthesis.rst``,
+routed layout, also in ``top_transition.rst``. Run 40, run 39 from its
+tree with a spacing rule on the nets over the lanes, is recorded in
+``eco_b0.rst``. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.
