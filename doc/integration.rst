@@ -40,8 +40,8 @@ second stepping's ECO runs.
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 27 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
-   B0        Top     Two B0 rounds on run 36: 24 cells resized and    Not run. 9 data pins remain over 110 ps
-                     8 moved
+   B0        Top     Two B0 rounds on run 39: 27 cells resized and    Not run. 10 data pins remain over 110 ps
+                     10 moved
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0
@@ -216,13 +216,15 @@ for hold, with the stepping's own hold uncertainty.
    A0        Lane    +24.3 ps         +16.7 ps         98.1 ps                  Sign-off, run 35
    A0        Top     +20.2 ps         +13.2 ps         139.0 ps                 Sign-off, run 36
    B0        Lane    +24.3 ps         +11.7 ps         98.1 ps                  Sign-off of the B0 lane
-   B0        Top     +20.3 ps         +8.2 ps          130.4 ps                 B0 round, OpenRCX extraction
+   B0        Top     +9.7 ps          +8.2 ps          165.5 ps                 B0 round on run 39, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
 
-The A0 top leaves 17 data pins over the B0 limit of 110 ps, and B0 leaves
-9. All are loads of nets from the port band to the spine that cross the
-north row of lanes, where no repeater can stand, so the B0 top does not
-meet its transition limit.
+The A0 top of run 39 leaves 15 data pins over the B0 limit of 110 ps, and
+B0 leaves 10. All are loads of nets from the port band to the spine that
+cross the north row of lanes, where no repeater can stand, so the B0 top
+does not meet its transition limit. The B0 round's reroute also put one
+such run between two others, whose load reads 165.5 ps, over A0's own
+limit of 160 ps as well.
 
 4. Clock arrival at the lanes
 =============================

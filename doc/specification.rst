@@ -1370,9 +1370,9 @@ treated as listed below.
 Both limits are judged by ``checks/eco_check.py`` against the A0 DEF
 (``make b0-check-lane``, ``make b0-check-top``), whose base holds the
 macros. The lane of run 35 has 62,408 instances by that count, 10 of them
-memories, and the top of run 36 has 82,667, six of them lanes. The
+memories, and the top of run 39 has 82,670, six of them lanes. The
 sign-off goals of B0 leave the macros out and are 3,119 in the lane, 5%
-of run 35's 62,398, and 4,133 at the top, 5% of run 36's 82,661.
+of run 35's 62,398, and 4,133 at the top, 5% of run 39's 82,664.
 
 12.3 Method
 -----------
@@ -1433,18 +1433,19 @@ fix inside the lane is copied into all six.
 
 The A0 builds stand as follows against the B0 limits, each on OpenRCX's
 extraction as the first B0 round reads it. The lane is that of run 35
-(the same as run 22) and the top that of run 36, which has the grid of
-section 8.1 and a delay chain at each lane's clock pin (section 7.8).
+(the same as run 22) and the top that of run 39, which has the grid of
+section 8.1 and a trimmed delay chain at each lane's clock pin (section
+7.8).
 
 .. table:: A0 against the B0 limits
 
    ===================================== ========================== ==========================
-   Figure                                Lane, run 35               Top, run 36
+   Figure                                Lane, run 35               Top, run 39
    ===================================== ========================== ==========================
    Hold slack at FF, 10 ps uncertainty   +11.69 ps                  +8.17 ps
-   Worst data transition at SS           98.2 ps                    139.1 ps
-   Pins over 110 ps                      0                          17
-   Setup slack at SS                     +25.79 ps                  +20.25 ps
+   Worst data transition at SS           98.2 ps                    139.0 ps
+   Pins over 110 ps                      0                          15
+   Setup slack at SS                     +25.79 ps                  +9.97 ps
    ===================================== ========================== ==========================
 
 Hold meets the B0 uncertainty at both levels without repair, so the
@@ -1452,31 +1453,32 @@ second stepping's work is the top's transition over the north row of
 lanes (section 7.5). The lane placements' clock arrivals and the hold
 left at their ports are listed below.
 
-.. table:: Lane placements at the top, run 36, hold uncertainty 10 ps
+.. table:: Lane placements at the top, run 39, hold uncertainty 10 ps
 
    =============== =========== =========== ============ ============ ============ ============
    Placement       Arrival,    Arrival,    Hold into    Hold out of  Hold into    Hold out of
                    SS          FF          lane, FF     lane, FF     lane, SS     lane, SS
    =============== =========== =========== ============ ============ ============ ============
-   ``g_lane[0]``   427.9 ps    237.9 ps    +83.3 ps     +81.6 ps     +171.4 ps    +212.0 ps
-   ``g_lane[1]``   428.4 ps    242.7 ps    +82.3 ps     +16.5 ps     +174.0 ps    +45.4 ps
-   ``g_lane[2]``   443.6 ps    247.5 ps    +77.8 ps     +83.4 ps     +176.0 ps    +193.3 ps
-   ``g_lane[3]``   455.9 ps    250.2 ps    +69.3 ps     +116.2 ps    +166.0 ps    +265.0 ps
-   ``g_lane[4]``   461.1 ps    257.8 ps    +53.3 ps     +21.2 ps     +149.9 ps    +63.1 ps
-   ``g_lane[5]``   449.6 ps    251.5 ps    +63.6 ps     +120.7 ps    +152.1 ps    +247.1 ps
+   ``g_lane[0]``   438.9 ps    247.5 ps    +72.6 ps     +91.2 ps     +161.3 ps    +221.1 ps
+   ``g_lane[1]``   436.9 ps    250.9 ps    +73.3 ps     +24.6 ps     +166.4 ps    +52.3 ps
+   ``g_lane[2]``   436.4 ps    245.5 ps    +80.2 ps     +81.2 ps     +183.9 ps    +186.2 ps
+   ``g_lane[3]``   437.6 ps    245.2 ps    +74.9 ps     +111.3 ps    +185.2 ps    +247.9 ps
+   ``g_lane[4]``   436.5 ps    250.6 ps    +61.4 ps     +14.0 ps     +175.5 ps    +40.3 ps
+   ``g_lane[5]``   434.9 ps    247.5 ps    +68.3 ps     +116.6 ps    +167.5 ps    +233.9 ps
    =============== =========== =========== ============ ============ ============ ============
 
 The table gives each placement's clock arrival at its ``clk`` pin, the
 latest at SS and the earliest at FF with the derates included, and the
 worst hold slack on paths from the top's registers into the lane and from
 the lane to the top's registers. The top's netlist is timed in
-functional mode on the sign-off's extraction of its layout, with the
-lane's views, so the lane's own part of each path is that of its timing
-view (``make b0-port-hold``). The arrivals spread over 33.2 ps at SS and
-19.9 ps at FF, since the south lanes took a second buffer at their clock
-pins. The least slack is on the outputs of ``g_lane[1]`` (+16.5 ps at FF)
-and ``g_lane[4]`` (+21.2 ps), and every path into a lane keeps more than
-50 ps at FF. The top's own worst hold end reads +8.2 ps at FF.
+functional mode on OpenRCX's extraction of its layout as the B0 round
+reads it, with the lane's views, so the lane's own part of each path is
+that of its timing view (``make b0-port-hold`` with ``PORT_HOLD_SPEF``
+set to that extraction). The arrivals spread over 4.0 ps at SS and
+5.7 ps at FF, since the trim of section 7.8 evened the chains. The least
+slack is on the outputs of ``g_lane[4]`` (+14.0 ps at FF) and
+``g_lane[1]`` (+24.6 ps), and every path into a lane keeps more than
+60 ps at FF. The top's own worst hold end reads +8.2 ps at FF.
 
 12.6 Checks
 -----------
