@@ -9,7 +9,8 @@ design  = "designs/zfa_top.json"
 # The lane's views; -D lane_views=build/zfa_lane/placed times the top against the
 # placed lane before the routed one exists.
 [vars]
-lane_views = "build/zfa_lane/views"
+lane_views   = "build/zfa_lane/views"
+lane_signoff = "build/signoff/zfa_lane"
 
 [files]
 synth = "build/zfa_top/1_synth.v"
@@ -36,6 +37,7 @@ sdc  = ["constraints/zfa_top.shift.sdc"]
 name = "zfa_lane"
 lef  = "$lane_views/zfa_lane.lef"
 gds  = "build/zfa_lane/6_final.gds"
+report = "$lane_signoff/report.json"
 lib  = { slow = "$lane_views/zfa_lane_slow.lib", typical = "$lane_views/zfa_lane_typical.lib", fast = "$lane_views/zfa_lane_fast.lib" }
 
 [[macro]]
