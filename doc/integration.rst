@@ -8,7 +8,7 @@ Zstandard Frame Assembler: Integration Notes
 ==============================================
 
 The assembler is delivered as the hardened top ``zfa_top``, a block of
-786.294 x 393.147 um (run 36) that holds six placements of the hardened
+786.294 x 393.147 um (run 39) that holds six placements of the hardened
 lane ``zfa_lane``, 254.448 x 127.440 um (run 35). It abuts the
 match-finder cluster along its whole north edge, and every wide port
 crosses that edge. The ports and registers are defined in the interface
@@ -34,9 +34,9 @@ second stepping's ECO runs.
    ========= ======= ================================================ ==========================================
    A0        Lane    Run 35 (the same DEF, netlist and views as run   SIGNOFF PASS
                      22)
-   A0        Top     Run 36, with the grid of section 5, delay        SIGNOFF FAIL only on two stale pending
-                     buffers at the lanes' clock pins, and M3 and     rows; every judged check passed, drc and
-                     M5 closed in the channels                        ir included
+   A0        Top     Run 39, with the grid of section 5, trimmed      SIGNOFF OPEN only on levels, which read
+                     delay chains at the lanes' clock pins, and M3    the B0 lane's report; every other check
+                     and M5 closed in the channels                    passed, drc and ir included
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 27 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
@@ -214,7 +214,7 @@ for hold, with the stepping's own hold uncertainty.
    Stepping  Level   Setup (SS)       Hold (FF)        Worst data transition    Source
    ========= ======= ================ ================ ======================== ======================================
    A0        Lane    +24.3 ps         +16.7 ps         98.1 ps                  Sign-off, run 35
-   A0        Top     +20.2 ps         +13.2 ps         139.0 ps                 Sign-off, run 36
+   A0        Top     +9.9 ps          +13.2 ps         139.0 ps                 Sign-off, run 39
    B0        Lane    +24.3 ps         +11.7 ps         98.1 ps                  Sign-off of the B0 lane
    B0        Top     +9.7 ps          +8.2 ps          165.5 ps                 B0 round on run 39, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
@@ -309,7 +309,7 @@ figures are listed below.
    A0        Lane    0.75% on the worse rail                       1.0%   Sign-off, run 35
    A0        Top     10.3 mV (1.47%) on VDD and 10.4 mV (1.49%)    2.0%   Estimate at the floorplan
                      on VSS at the lanes' supply pins
-   A0        Top     1.47% (VDD) and 1.50% (VSS)                   2.0%   Sign-off, run 36
+   A0        Top     1.47% (VDD) and 1.50% (VSS)                   2.0%   Sign-off, run 39
    B0        Lane    0.71% (VDD), 0.75% (VSS)                      1.0%   Sign-off of the B0 lane
    B0        Top     The grid of A0, unchanged                     2.0%
    ========= ======= ============================================= ====== ==================================

@@ -242,3 +242,41 @@ path now runs from ``g_lane[0]``'s ``out_tvalid`` register to the
 spine's ``u_drain.north_chunk``, and ``g_lane[0]`` launches 9.6 ps later
 at SS than in run 36.
 
+
+8. Whole sign-off of run 39
+===========================
+
+The top's whole sign-off ran on the build of run 39 (commit 67e507e)
+with run 35's lane, on 8 cores, with ``--record``, in 3 h 30 min. Every
+check of the top's own passed; the levels check took the B0 lane's
+sign-off report for the lane's::
+
+   PASS  drc          3 of 3 items passed, 7605 s
+           note: the deck ran on 632 of the die's 3160 windows; --seed draws others
+           note: 1145277 markers lie in 16 rules that stock blocks break too, and are not judged
+   PASS  electrical   13 of 13 items passed, 7821 s
+   PASS  slack        42 of 42 items passed, 7829 s
+   PASS  ir           2 of 2 items passed, 8716 s
+   PASS  routing      6 of 6 items passed, 12595 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail zfa_lane: build/signoff/zfa_lane_b0/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN zfa_top (not signed off): 28 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The B0 lane's layout equals the A0 lane's, so both lanes' runs lie on the
+same GDS and RTL, and the top's configuration named neither. It now names
+the A0 lane's run, as the B0 configuration names the B0 lane's, and
+``signoff run signoff/zfa_top.toml --only levels`` then passed (1 of 1
+item). A whole run with that configuration has not been made.
+
+.. table:: Top sign-off figures, runs 36 and 39
+
+   ================================ ================================== ==================================
+   Figure                           Run 36                             Run 39
+   ================================ ================================== ==================================
+   Setup slack, SS                  +20.2 ps                           +9.9 ps
+   Hold slack, FF, 5 ps             +13.2 ps                           +13.2 ps
+   Worst data transition, SS        139.0 ps (``rebuffer27490/A``)     139.0 ps (``load_slew31550/A``)
+   Static IR drop                   1.47% VDD, 1.50% VSS               1.47% VDD, 1.50% VSS
+   Power, TT, with six lanes        446.89 mW                          446.9 mW
+   Checks passed                    27 (two stale pending rows)        28 (levels open)
+   ================================ ================================== ==================================

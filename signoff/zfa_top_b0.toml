@@ -138,7 +138,7 @@ keep   = ["clock_tree", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the B0 ECO repairs hold and transition on the A0 layout and keeps its trees, pins, outline and upper grid"
 
-# At most 5% of the A0 top's 82,661 cells, fill, taps and lanes aside (run 36)
+# At most 5% of the A0 top's 82,664 cells, fill, taps and lanes aside (run 39)
 [[goal]]
 figure = "cells_added"
 max = 4133

@@ -27,19 +27,19 @@ is as follows.
   DEF, netlist, views and GDS as run 22 and as this commit's flow) and
   signed it off whole with 28 checks passed, its figures recorded in
   [runs/signoff.csv](runs/signoff.csv).
-- **Top, first stepping (A0)**: the whole sign-off of run 36 (commit
-  a0e5200) ended in SIGNOFF FAIL with 27 checks passed, among them
-  equivalence to the RTL, gate simulation, LVS, crossings, routing,
-  levels, the power grid's structure, electrical limits (worst data pin
-  139.0 ps against 160 ps) and slack in both modes at every corner
-  (setup +20.2 ps at SS, hold +13.2 ps at FF). Its drc and ir checks
-  passed every item of their own (no judged DRC rule broken; static drop
-  1.47% on VDD and 1.50% on VSS against 2.0%) and failed only because
-  the pending list that the run read at its start still held rows for
-  run 30's faults, which it found stale. Those rows are now removed.
-  Run 39 (commit 67e507e) trims the lanes' clock delay chains on the
-  routed layout and so changes the top's layout; its whole sign-off has
-  not been completed.
+- **Top, first stepping (A0)**: the whole sign-off of run 39 (the build
+  of commit 67e507e, whose lanes' clock chains are trimmed on the routed
+  layout) ended in SIGNOFF OPEN with 28 checks passed, among them
+  equivalence to the RTL, gate simulation, LVS, DRC (no judged rule
+  broken), routing, crossings, the power grid, static IR drop (1.47% on
+  VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
+  139.0 ps against 160 ps) and slack in both modes at every corner (setup
+  +9.9 ps at SS, hold +13.2 ps at FF). Only its levels check was open: it
+  took the B0 lane's OPEN report, which lies on the same GDS and RTL, for
+  the A0 lane's. The top's configuration now names the A0 lane's run, and
+  `signoff run signoff/zfa_top.toml --only levels` then passes. A whole
+  run with that configuration has not been made, so the top is not yet
+  signed off.
 - **Lane, second stepping (B0)**: the B0 round found nothing to repair
   (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
   left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
@@ -47,41 +47,42 @@ is as follows.
   27 checks pass under the B0 limits, and the frozen and goals checks
   stop because the layout equals its start, which is listed as a fault
   of the sign-off tool in [signoff/pending](signoff/pending).
-- **Top, second stepping (B0)**: two B0 rounds on run 36 changed 32
-  cells and left 9 data pins over 110 ps (worst 130.4 ps), all on nets
-  that cross the north row of lanes, where no repeater can stand. Flat
-  timing of both B0 levels with 10 ps of hold uncertainty passes both
-  modes at both corners (hold +1.0 ps functional, +3.1 ps shift; setup
-  +19.0 ps). Its sign-off has not been run.
+- **Top, second stepping (B0)**: two B0 rounds on run 39 changed 37
+  cells (0.04%, largest move 6.5 um) and took the data pins over 110 ps
+  from 15 to 10, but the reroute put one long run between two others and
+  the worst pin rose to 165.5 ps. Flat timing of both B0 levels with
+  10 ps of hold uncertainty passes both modes at both corners (hold
+  +1.0 ps functional, +4.8 ps shift; setup +8.4 ps). Its sign-off has not
+  been run.
 
 Flat timing of both A0 levels passes both modes at both corners without
 an allowance, and in run 39 the lanes' registers are clocked within 5.0 ps
 of the top's at both corners. One target of the project's own is missed:
-the A0 top leaves data pins over the second stepping's 110 ps (17 in run
-36).
+the A0 top leaves 15 data pins over the second stepping's 110 ps (run 39).
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit a0e5200 from a clean
-clone with an empty HOME, in 1,153 s.
+figure and cause. CI passed all 17 steps at commit e75a06b from a clean
+clone with an empty HOME, in 908 s.
 
 ## Targets and results
 
 Lane A0 figures come from its whole sign-off of run 35 (commit e220826)
-and top A0 figures from the top's whole sign-off of run 36 (commit
-a0e5200, with run 35's lane). Flat timing and the target checks
+and top A0 figures from the top's whole sign-off of run 39 (commit
+67e507e, with run 35's lane). Flat timing and the target checks
 (`make flat-timing`, `make targets`) ran on those two builds. B0 figures
 come from the B0 rounds' own reports on OpenRCX's extraction, which the
-sign-off also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
+sign-off also uses, and from the B0 lane's sign-off. Run numbers refer to
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
 |---|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +20.2 ps; flat +19.0 ps | lane +24.3 ps; top +20.3 ps (round); flat +19.0 ps | met |
-| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.2 ps; flat +6.0 ps | lane +11.7 ps; top +8.2 ps (round); flat +1.0 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 139.0 ps at SS, under 160 ps | lane 98.1 ps; top 130.4 ps, 9 pins over 110 ps (round) | A0 met; B0 top open |
-| Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 17 pins, worst 139.1 ps (OpenRCX) | | open |
-| Level balance | lanes' registers within about 10 ps of the top's | run 39: -5.0 to +2.0 ps at SS, +0.3 to +4.7 ps at FF (run 36: -11.9 to +19.0 ps at SS) | | met in run 39 |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +9.9 ps; flat +8.7 ps | lane +24.3 ps; top +9.7 ps (round); flat +8.4 ps | met |
+| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.2 ps; flat +5.8 ps | lane +11.7 ps; top +8.2 ps (round); flat +1.0 ps | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 139.0 ps at SS, under 160 ps | lane 98.1 ps; top 165.5 ps, 10 pins over 110 ps (round) | A0 met; B0 top open |
+| Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 15 pins, worst 139.0 ps (OpenRCX, run 39) | | open |
+| Level balance | lanes' registers within about 10 ps of the top's | -5.0 to +2.0 ps at SS, +0.3 to +4.7 ps at FF (run 39) | unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
 | Lanes | 6 to 8, nearest 190,000 placed cells | 6 | 6 | chosen from the first synthesis |
-| Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,049 without fill and taps (6 x 62,398 + 82,661) | same | over the estimate |
+| Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,052 without fill and taps (6 x 62,398 + 82,664) | same | over the estimate |
 | SRAMs | 80 as planned at eight lanes | 60 (ten a lane) | 60 | follows from six lanes |
 | SLVT share | at most 28% of cells | lane 2.0%, top 13.8%, all 4.1% | | met |
 | Hold buffers | under 8% of cell area | lane 4.74%, top 5.01%, all 4.79% | | met |
@@ -90,13 +91,13 @@ sign-off also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 | Outlines | 2:1, lane at most 32,500 um2, top at most 310,000 um2 | lane 254.4 x 127.4 um (1.997:1, 32,427 um2), top 786.3 x 393.1 um (2.000:1, 309,124 um2) | unchanged | met |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | as required; no router violation | as required | met |
 | Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.75%; top 1.47% (VDD, 10.3 mV) and 1.50% (VSS, 10.5 mV), fed at 16 um bumps on a 40 um checkerboard | unchanged grid | met |
-| Power | reported | lane 68.2 mW at TT on the workload; top 446.9 mW with its six lanes (run 36) | | reported |
+| Power | reported | lane 68.2 mW at TT on the workload; top 446.9 mW with its six lanes (run 39) | | reported |
 | DRC and LVS | no class of error beyond a stock block's | lane clean; top LVS clean, DRC with no judged rule broken on 632 of 3,160 windows | | met |
 | Scan chains | at most 1,000 flip-flops | 747 (lane), 947 (top), each shifted in simulation | unchanged | met |
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
-| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 32 of 82,667 (0.04%), largest move 1.62 um | met in the rounds |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF FAIL on stale pending rows alone (drc and ir pass their own items) | lane SIGNOFF OPEN (frozen and goals, tool rows); top not run | open |
+| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 37 of 82,670 (0.04%), largest move 6.51 um | met in the rounds |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF OPEN on levels alone, which read the B0 lane's report (28 checks pass) | lane SIGNOFF OPEN (frozen and goals, tool rows); top not run | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -133,8 +134,8 @@ which installs the Python packages and the `zstd` command, then runs
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit a0e5200 it passed all 17
-steps from a clean clone with an empty HOME in 1,153 s.
+floorplan and scan target checks. At commit e75a06b it passed all 17
+steps from a clean clone with an empty HOME in 908 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
@@ -145,7 +146,10 @@ steps from a clean clone with an empty HOME in 1,153 s.
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
   stepping, the B0 change limits and the proofs of each B0 netlist against
-  A0's. `make signoff-a0` and `make signoff-b0` take one stepping.
+  A0's. `make signoff-a0` and `make signoff-b0` take one stepping. The
+  top's whole sign-off alone took 3.5 h on 8 cores (run 39) and needs
+  about 25 GB, so two of them cannot run side by side on a 47 GB machine,
+  and by these figures a whole `make signoff` would take about 10 h.
 - `make handoff` gathers each stepping's GDS, LEF, Liberty at three
   corners, netlists, SPEF and constraints in `build/handoff`.
 - `make pictures` draws the routed levels into `doc/images`.
