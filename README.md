@@ -15,7 +15,7 @@ byte aligner onto a 512-bit egress stream, writes frame and block headers,
 appends the checksum and reports each frame's content size on a patch
 channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
-![Routed top: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
+![Routed top of run 39: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
@@ -121,7 +121,7 @@ rows of three, the spine between them and the port band along the north
 edge. The pictures show the routed levels without the supply rails and
 the top's M8 and M9 mesh.
 
-![Routed lane](doc/images/zfa_lane_routed.png)
+![Routed lane of run 35](doc/images/zfa_lane_routed.png)
 
 ## Use
 
