@@ -60,8 +60,8 @@ an allowance, and in run 39 the lanes' registers are clocked within 5.0 ps
 of the top's at both corners. One target of the project's own is missed:
 the A0 top leaves 15 data pins over the second stepping's 110 ps (run 39).
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit e75a06b from a clean
-clone with an empty HOME, in 908 s.
+figure and cause. CI passed all 17 steps at commit 84658bd from a clean
+clone with an empty HOME, in 766 s.
 
 ## Targets and results
 
@@ -134,8 +134,8 @@ which installs the Python packages and the `zstd` command, then runs
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit e75a06b it passed all 17
-steps from a clean clone with an empty HOME in 908 s.
+floorplan and scan target checks. At commit 84658bd it passed all 17
+steps from a clean clone with an empty HOME in 766 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
