@@ -320,6 +320,16 @@ all eight checks::
 and ``make b0-check-bad`` failed all five limits on its bad input, as it
 should.
 
+``signoff run signoff/zfa_top_b0.toml --only frozen,goals,electrical,slack
+-j 12``, in an output folder of its own, passed the frozen check against
+the A0 top's routed database::
+
+   PASS  frozen       8 of 8 items passed, 639 s
+
+The run was stopped after 41 minutes, before its electrical and slack
+checks ended, so the B0 top has no sign-off figure for transition or
+slack yet.
+
 Run 40 tried to keep such runs apart from the start. Before the global
 route of run 39's tree, each of the 1,250 nets with pins on both sides of
 a lane and within its width took a rule of twice the M7 spacing. The
@@ -338,5 +348,5 @@ stopped there and the rule was not kept.
 - The lane's B0 sign-off is OPEN on its frozen and goals checks, which
   cannot pass an unchanged level (``signoff/pending``); its other checks
   are in the README.
-- The top's B0 sign-off and ``make b0-check-top`` with the sign-off's
-  report were not run.
+- The top's whole B0 sign-off and ``make b0-check-top`` with the
+  sign-off's report were not run; its frozen check passed alone.

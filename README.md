@@ -52,8 +52,9 @@ is as follows.
   from 15 to 10, but the reroute put one long run between two others and
   the worst pin rose to 165.5 ps. Flat timing of both B0 levels with
   10 ps of hold uncertainty passes both modes at both corners (hold
-  +1.0 ps functional, +4.8 ps shift; setup +8.4 ps). Its sign-off has not
-  been run.
+  +1.0 ps functional, +4.8 ps shift; setup +8.4 ps). Its whole sign-off
+  has not been run; the frozen check alone passed (8 of 8 items: trees,
+  pins, outline and upper grid kept).
 
 Flat timing of both A0 levels passes both modes at both corners without
 an allowance, and in run 39 the lanes' registers are clocked within 5.0 ps
