@@ -54,6 +54,13 @@ BLOCK_CLOCK_TOLERANCE = 5
 CHANNEL_MASTERS    ?=
 CHANNEL_LAYERS     ?=
 CHANNEL_MAX_WIDTH   = 20
+CHANNEL_OVERLAP     = 2.0
+# Layers of which every other track is blocked over the rows of hardened blocks
+# and their channels (flow/route.tcl), and the clearance kept from a supply strap
+# on them, the deck's spacing to a wire wider than the least; none in a level
+# without blocks
+CROSSING_LAYERS    ?=
+CROSSING_STRAP_SPACING = 0.072
 TABLE_PIN_STRIP     = 0.1
 TABLE_PIN_MASTERS   = $(TABLE_MASTER)
 REPAIR_SLEW         = 110

@@ -94,6 +94,8 @@ MAX_ROUTING_LAYER   = M7
 # Long runs through the channels between lanes go to M7 (flow/channels.tcl).
 CHANNEL_MASTERS     = $(LANE_MASTER)
 CHANNEL_LAYERS      = M3 M5
+# Runs over the lanes on M7 stand two pitches apart (flow/route.tcl).
+CROSSING_LAYERS     = M7
 WRITE_ABSTRACT      = 0
 
 # ----------------------------------------------------------------------
@@ -130,7 +132,9 @@ REPAIR_SETUP_MARGIN = 10
 # (flow/slew.tcl) to 100 ps, so that sign-off reads no data pin over the second
 # stepping's 110 ps. At 140 ps it read 122.8 ps (run 30).
 REPAIR_RCX_SLEW     = 100
-REPAIR_WIDE_LAYERS  = M4:M7
+# Every other M7 track over the lanes is blocked, so a wider M7 wire would not fit
+# between the blocked tracks; M7 is left out of the wider rule.
+REPAIR_WIDE_LAYERS  = M4:M6
 
 # ----------------------------------------------------------------------
 # Scan
