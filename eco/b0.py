@@ -13,6 +13,8 @@ import sys
 import time
 
 A0_FILES = ["6_final.odb", "6_final.def", "6_final.v", "6_final.spef"]
+# A round's layout: the A0 files and OpenRCX's extraction of them
+STATE_FILES = A0_FILES + ["6_final.rcx.spef"]
 
 
 def run(command_variable, script, log, settings):
@@ -87,6 +89,28 @@ def changes_against(a0_def, b0_def):
     return figures
 
 
+def worse(before, after, args):
+    """Why a round left the layout worse than it found it, or None.
+
+    The round's reroute can put a long run between two others: on the top of run
+    39 the first round took the worst data pin from 139.0 to 163.4 ps, and on run
+    43 from 111.2 to 143.6 ps. Such a round is taken back."""
+    reasons = []
+    if number(after, "after_slew_over_limit") > number(before, "before_slew_over_limit"):
+        reasons.append(f"pins over {args.max_slew:g} ps rose from {before['before_slew_over_limit']}"
+                       f" to {after['after_slew_over_limit']}")
+    worst_before = number(before, "before_slew_worst_ps")
+    worst_after = number(after, "after_slew_worst_ps")
+    if worst_after > max(worst_before, args.max_slew):
+        reasons.append(f"worst pin rose from {worst_before:g} to {worst_after:g} ps")
+    if number(after, "after_hold_ends_missed") > number(before, "before_hold_ends_missed"):
+        reasons.append(f"hold ends under 0 rose from {before['before_hold_ends_missed']}"
+                       f" to {after['after_hold_ends_missed']}")
+    if number(after, "after_setup_ps") < min(0.0, number(before, "before_setup_ps")):
+        reasons.append(f"setup fell from {before['before_setup_ps']} to {after['after_setup_ps']} ps")
+    return "; ".join(reasons) or None
+
+
 def round_command(args):
     a0 = os.path.join(args.out, "a0")
     reports = os.path.join(args.out, "reports")
@@ -109,12 +133,14 @@ def round_command(args):
     spef = os.path.join(a0, "6_final.rcx.spef")
     extract(args, os.path.join(a0, "6_final.def"), spef, os.path.join(logs, "b0_rcx_a0.log"))
     history = []
+    taken_back = None
+    final = None
     for number_of_round in range(1, args.rounds + 1):
         tag = f"round {number_of_round}"
         if number_of_round > 1:
             kept = os.path.join(args.out, f"round{number_of_round - 1}")
             os.makedirs(kept, exist_ok=True)
-            for name in ("6_final.odb", "6_final.def", "6_final.rcx.spef"):
+            for name in STATE_FILES:
                 shutil.move(os.path.join(args.out, name), os.path.join(kept, name))
             source = os.path.join(kept, "6_final.odb")
             spef = os.path.join(kept, "6_final.rcx.spef")
@@ -126,6 +152,17 @@ def round_command(args):
         after = run("B0_PNR", "eco/b0_report.tcl", os.path.join(logs, f"b0_report{number_of_round}.log"),
                     settings(args, reports, B0_DB_IN=database, B0_RCX_SPEF=b0_spef, B0_TAG="after"))
         history.append((tag, changes, after))
+        taken_back = worse(changes, after, args)
+        if taken_back:
+            # The round's start, A0 or the last round kept, is the result again.
+            start = os.path.dirname(source)
+            for name in STATE_FILES:
+                shutil.copy2(os.path.join(start, name), os.path.join(args.out, name))
+            print(f"b0: {tag} taken back, since {taken_back}", flush=True)
+            # The reports of the result, which b0-check reads, are written again.
+            final = run("B0_PNR", "eco/b0_report.tcl", os.path.join(logs, "b0_report_kept.log"),
+                        settings(args, reports, B0_DB_IN=database, B0_RCX_SPEF=b0_spef, B0_TAG="after"))
+            break
         if number(after, "after_slew_over_target") == 0 and number(after, "after_hold_ends_under_margin") == 0:
             break
 
@@ -142,6 +179,7 @@ def round_command(args):
         ("changed, share of A0 cells", f"{changed} ({share:.2f}%), limit {args.share:g}%"),
         ("largest move", f"{total['largest_move_um']:.3f} um ({total['largest_move_cell']}), limit {args.move:g} um"),
         ("rounds", len(history)),
+        ("last round taken back", f"yes, since {taken_back}" if taken_back else "no"),
     ]
     timing = [
         ("setup, SS (ps)", "setup_ps"),
@@ -156,11 +194,15 @@ def round_command(args):
     ]
     lines = [f"B0 of {args.design}, from {args.a0}/6_final.odb, on OpenRCX's extraction", ""]
     lines += [f"{label:<36} {value}" for label, value in rows]
+    if final is None:
+        final = history[-1][2]
     heading = f"{'':<36} {'A0':>12}" + "".join(f" {'round ' + str(index + 1):>12}" for index in range(len(history)))
+    heading += f" {'B0':>12}"
     lines += ["", heading]
     for label, key in timing:
         line = f"{label:<36} {history[0][1].get('before_' + key, '-'):>12}"
         line += "".join(f" {after.get('after_' + key, '-'):>12}" for _, _, after in history)
+        line += f" {final.get('after_' + key, '-'):>12}"
         lines.append(line)
     lines += ["", f"{'each round':<36}" + "".join(f" {tag:>12}" for tag, _, _ in history)]
     for key in ("cells_added", "cells_resized", "cells_moved", "nets_widened", "nets_touched", "fill_removed"):

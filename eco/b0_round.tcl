@@ -83,7 +83,7 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Nets that repair cannot buffer, over the blocks or between the memories, get a
-# wider spacing from M4 up and are routed again. Wider wires were written at the
+# wider spacing on B0_WIDE_LAYERS and are routed again. Wider wires were written at the
 # least width with the default spacing, and coupled more into the unchanged nets
 # beside them (top, first trial: 44 pins from about 70 ps to as much as 170 ps).
 with_output_to_variable text { report_check_types -max_slew -violators }
@@ -97,7 +97,7 @@ foreach line [split $text \n] {
     dict set wide [$net getName] $net
 }
 if {[dict size $wide]} {
-    set layers "M4:$::env(MAX_ROUTING_LAYER)"
+    set layers $::env(B0_WIDE_LAYERS)
     set rule b0_wide
     for {set count 2} {[$block findNonDefaultRule $rule] ne "NULL"} {incr count} {
         set rule b0_wide$count

@@ -23,10 +23,11 @@ B0_SHARE        = 5
 B0_MOVE         = 10
 
 # Nets that cannot be buffered keep their width and get three times the spacing
-# from M4 up, though the router kept neither width nor spacing of such rules in the
-# top's trials. Rounds repeat on the last round's extraction while anything is left.
+# from M4 up (B0_WIDE_LAYERS), though the router kept neither width nor spacing of
+# such rules in the top's trials. Rounds repeat on the last round's extraction while anything is left.
 B0_WIDE_WIDTH   = *1
 B0_WIDE_SPACING = *3
+B0_WIDE_LAYERS ?= M4:$(MAX_ROUTING_LAYER)
 B0_ROUNDS       = 2
 
 include tools/b0.mk

@@ -135,6 +135,9 @@ REPAIR_RCX_SLEW     = 100
 # Every other M7 track over the lanes is blocked, so a wider M7 wire would not fit
 # between the blocked tracks; M7 is left out of the wider rule.
 REPAIR_WIDE_LAYERS  = M4:M6
+# and out of the B0 round's wider spacing, which a wire between two blocked tracks
+# cannot have
+B0_WIDE_LAYERS      = M4:M6
 
 # ----------------------------------------------------------------------
 # Scan
