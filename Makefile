@@ -422,7 +422,7 @@ ci-lock:
 	$(call ci_step,lock,$(SIGNOFF) lock)
 
 ci-model:
-	$(call ci_step,model,python3 -m pytest -q tests/model && python3 tests/cases/gen_cases.py --check)
+	$(call ci_step,model,python3 -m pytest -q tests/model eco/test_b0_round.py && python3 tests/cases/gen_cases.py --check)
 
 ci-xcheck:
 	$(call ci_step,xcheck,$(MAKE) --no-print-directory xcheck)
