@@ -881,7 +881,25 @@ nets. Routed, the worst of them read 139.1 ps at SS on the sign-off's
 extraction, and 17 read over the second stepping's 110 ps (run 36). The
 global router gets no capacity on M3 and M5 in the channels between the
 lanes, so that such a net takes M7 there too, since 131 um of M3 read
-167.6 ps (run 35).
+167.6 ps (run 35). That closure reaches 2 um into the lanes on either
+side, whose own obstructions close those layers anyway, since the global
+routing cells that straddle a lane's edge had kept their M5 tracks.
+
+Most of such a net's load is coupling to the next M7 run. On the
+extraction of run 39 the worst crossing nets carried 27 to 35 fF, of which
+20 to 29 fF was coupling to a neighbour at the least spacing, and a net
+whose coupling rose from 5.3 to 31.2 fF went from 65.9 to 163.4 ps at its
+load. After global routing, every other M7 track over each row of lanes
+and its channels is therefore blocked, so that two runs there stand at
+least two pitches apart (``flow/route.tcl``). Tracks within 0.072 um of a
+supply strap, the deck's spacing to a wide wire, stay open, and so do the
+tracks of each clock net's global route and one on either side, since the
+clock nets' rule asks twice the spacing. Blocked ahead of global routing
+(run 41), the tracks sent the router's congestion passes round the lanes.
+In run 44 the worst of these nets read 113.9 ps, and 2 read over 110 ps
+(section 12.5), both on nets that the detailed router took off their M7
+guides onto M5 in a channel. The global router still counts the blocked
+tracks as free.
 
 7.6 Pins
 --------
@@ -1007,26 +1025,28 @@ Each chain takes the combination of thresholds that brings its lane
 nearest the top's registers at both corners on the flow's extraction. A
 lane still early by more than 5 ps takes one more buffer at its pin, and
 the combination is chosen again. The post-route repair then repairs setup
-and hold on the trimmed clocks. The arrivals of run 39 are listed below.
+and hold on the trimmed clocks. The arrivals of run 44 are listed below.
 
-.. table:: Lane registers' mean clock arrival against the top's, run 39
+.. table:: Lane registers' mean clock arrival against the top's, run 44
 
    ============== ============= ============= ============================= ==================
    Lane           Slow corner   Fast corner   Chain, pin first              Place
    ============== ============= ============= ============================= ==================
-   ``g_lane[0]``  +2.0 ps       +2.9 ps       SLVT, SLVT                    North row, west
-   ``g_lane[1]``  -4.5 ps       +4.7 ps       SLVT, SLVT                    North row, middle
-   ``g_lane[2]``  -0.5 ps       +1.8 ps       LVT, RVT                      North row, east
-   ``g_lane[3]``  +0.2 ps       +0.3 ps       SLVT, LVT                     South row, west
-   ``g_lane[4]``  -5.0 ps       +4.3 ps       SLVT, SLVT                    South row, middle
-   ``g_lane[5]``  -1.9 ps       +3.9 ps       LVT, LVT                      South row, east
+   ``g_lane[0]``  +1.9 ps       +2.5 ps       SLVT, SLVT                    North row, west
+   ``g_lane[1]``  -4.9 ps       +4.3 ps       SLVT, SLVT                    North row, middle
+   ``g_lane[2]``  -0.5 ps       +1.7 ps       LVT, RVT                      North row, east
+   ``g_lane[3]``  -0.1 ps       -0.1 ps       SLVT, LVT                     South row, west
+   ``g_lane[4]``  -5.5 ps       +3.8 ps       SLVT, SLVT                    South row, middle
+   ``g_lane[5]``  -2.0 ps       +3.8 ps       LVT, LVT                      South row, east
    ============== ============= ============= ============================= ==================
 
 A lane's mean is its pin's arrival plus the middle of its view's insertion
-delay. The top registers' mean is 679.8 ps at SS and 421.3 ps at FF, and
-the lanes' pins see the clock at 369 to 376 ps (SS) and 236 to 239 ps
+delay. The top registers' mean is 680.2 ps at SS and 421.7 ps at FF, and
+the lanes' pins see the clock at 368 to 377 ps (SS) and 236 to 239 ps
 (FF), early edge. Flat timing passes in both modes at both corners
-without an allowance (setup +8.7 ps, hold +5.8 ps in functional mode).
+without an allowance (setup +11.6 ps, hold +6.1 ps in functional mode).
+Run 39, with the same tree and chains, read -5.0 to +2.0 ps at SS and
++0.3 to +4.7 ps at FF.
 
 The port band's registers are fed across the north row of lanes. Before
 the band's placement region was removed, the tree builder could not place
@@ -1389,7 +1409,9 @@ platform's cut resistances. A round has the following steps.
 3. Transition is repaired to 100 ps, 10 ps under the limit, by buffering
    and sizing, with the scan enable's tree included. Nets still over it,
    which repair cannot buffer (the top's wires over the lanes), keep their
-   width and get three times the spacing from M4 up.
+   width and get three times the spacing from M4 up, to M6 at the top,
+   where a wire between two blocked M7 tracks (section 7.5) cannot have
+   it.
 4. Hold is repaired to 3 ps over the 10 ps uncertainty, at whichever corner
    is worse, with delay cells on the ends that miss that margin alone. No
    placed cell is moved. Setup is repaired, again moving no cell, only if
@@ -1407,8 +1429,13 @@ platform's cut resistances. A round has the following steps.
 9. The new DEF is extracted with OpenRCX, and setup, hold and transition
    are read on it.
 
-A second round runs on that extraction when a pin is still over 100 ps or
-a hold end under 3 ps, and two rounds at most are run. The changes are
+A round that leaves more pins over 110 ps, a worst pin over 110 ps that is
+worse than at its start, more hold ends under zero, or setup under zero
+is taken back: its start, A0 or the last round kept, is the result again
+(``eco/b0.py``). On run 43 the first round had taken the worst pin from
+111.2 to 143.6 ps, since the reroute put a long run between two others. A
+second round runs on the last extraction when a pin is still over 100 ps
+or a hold end under 3 ps, and two rounds at most are run. The changes are
 counted against the A0 DEF, not the last round's. The GDS is then
 written, and for the lane its abstract and one Liberty view for each
 corner, each corner in a session of its own.
@@ -1433,38 +1460,39 @@ fix inside the lane is copied into all six.
 
 The A0 builds stand as follows against the B0 limits, each on OpenRCX's
 extraction as the first B0 round reads it. The lane is that of run 35
-(the same as run 22) and the top that of run 39, which has the grid of
-section 8.1 and a trimmed delay chain at each lane's clock pin (section
-7.8).
+(the same as run 22) and the top that of run 44, which has the grid of
+section 8.1, a trimmed delay chain at each lane's clock pin (section 7.8)
+and every other M7 track over the lanes blocked (section 7.5).
 
 .. table:: A0 against the B0 limits
 
    ===================================== ========================== ==========================
-   Figure                                Lane, run 35               Top, run 39
+   Figure                                Lane, run 35               Top, run 44
    ===================================== ========================== ==========================
-   Hold slack at FF, 10 ps uncertainty   +11.69 ps                  +8.17 ps
-   Worst data transition at SS           98.2 ps                    139.0 ps
-   Pins over 110 ps                      0                          15
-   Setup slack at SS                     +25.79 ps                  +9.97 ps
+   Hold slack at FF, 10 ps uncertainty   +11.69 ps                  +8.37 ps
+   Worst data transition at SS           98.2 ps                    113.9 ps
+   Pins over 110 ps                      0                          2
+   Setup slack at SS                     +25.79 ps                  +16.37 ps
    ===================================== ========================== ==========================
 
 Hold meets the B0 uncertainty at both levels without repair, so the
 second stepping's work is the top's transition over the north row of
-lanes (section 7.5). The lane placements' clock arrivals and the hold
-left at their ports are listed below.
+lanes (section 7.5). On run 39, before the M7 tracks were blocked, the
+top read 139.0 ps with 15 pins over 110 ps. The lane placements' clock
+arrivals and the hold left at their ports are listed below.
 
-.. table:: Lane placements at the top, run 39, hold uncertainty 10 ps
+.. table:: Lane placements at the top, run 44, hold uncertainty 10 ps
 
    =============== =========== =========== ============ ============ ============ ============
    Placement       Arrival,    Arrival,    Hold into    Hold out of  Hold into    Hold out of
                    SS          FF          lane, FF     lane, FF     lane, SS     lane, SS
    =============== =========== =========== ============ ============ ============ ============
-   ``g_lane[0]``   438.9 ps    247.5 ps    +72.6 ps     +91.2 ps     +161.3 ps    +221.1 ps
-   ``g_lane[1]``   436.9 ps    250.9 ps    +73.3 ps     +24.6 ps     +166.4 ps    +52.3 ps
-   ``g_lane[2]``   436.4 ps    245.5 ps    +80.2 ps     +81.2 ps     +183.9 ps    +186.2 ps
-   ``g_lane[3]``   437.6 ps    245.2 ps    +74.9 ps     +111.3 ps    +185.2 ps    +247.9 ps
-   ``g_lane[4]``   436.5 ps    250.6 ps    +61.4 ps     +14.0 ps     +175.5 ps    +40.3 ps
-   ``g_lane[5]``   434.9 ps    247.5 ps    +68.3 ps     +116.6 ps    +167.5 ps    +233.9 ps
+   ``g_lane[0]``   438.4 ps    247.2 ps    +72.4 ps     +92.7 ps     +161.1 ps    +223.1 ps
+   ``g_lane[1]``   435.7 ps    250.2 ps    +73.2 ps     +25.3 ps     +165.8 ps    +54.5 ps
+   ``g_lane[2]``   436.0 ps    245.4 ps    +80.9 ps     +83.1 ps     +185.7 ps    +189.0 ps
+   ``g_lane[3]``   436.9 ps    244.8 ps    +73.6 ps     +107.6 ps    +184.9 ps    +238.7 ps
+   ``g_lane[4]``   435.1 ps    249.8 ps    +63.4 ps     +14.1 ps     +178.6 ps    +40.2 ps
+   ``g_lane[5]``   434.4 ps    247.3 ps    +69.0 ps     +118.3 ps    +169.3 ps    +235.7 ps
    =============== =========== =========== ============ ============ ============ ============
 
 The table gives each placement's clock arrival at its ``clk`` pin, the
@@ -1475,10 +1503,10 @@ functional mode on OpenRCX's extraction of its layout as the B0 round
 reads it, with the lane's views, so the lane's own part of each path is
 that of its timing view (``make b0-port-hold`` with ``PORT_HOLD_SPEF``
 set to that extraction). The arrivals spread over 4.0 ps at SS and
-5.7 ps at FF, since the trim of section 7.8 evened the chains. The least
-slack is on the outputs of ``g_lane[4]`` (+14.0 ps at FF) and
-``g_lane[1]`` (+24.6 ps), and every path into a lane keeps more than
-60 ps at FF. The top's own worst hold end reads +8.2 ps at FF.
+5.4 ps at FF, since the trim of section 7.8 evened the chains. The least
+slack is on the outputs of ``g_lane[4]`` (+14.1 ps at FF) and
+``g_lane[1]`` (+25.3 ps), and every path into a lane keeps more than
+60 ps at FF. The top's own worst hold end reads +8.4 ps at FF.
 
 12.6 Checks
 -----------
@@ -1520,12 +1548,15 @@ The scripts do not yet do the following.
 - The round does not stop when the 5% budget runs out, and it ends without
   an error while misses remain. The limits are judged afterwards.
 - Neither a wider rule nor resizing brings the top's long nets over the
-  north row of lanes under 110 ps. The router keeps the least width of a
-  wider rule on M4 to M7, a rule of wider spacing pushed neighbouring nets
-  into detours (run 37), and resizing their drivers left 55 pins over the
-  limit in the first trials. These nets need repeater sites where they
-  cross the row, such as rows with taps in the channels or feed-through
-  buffers in the lanes, which changes the A0 floorplan.
+  north row of lanes under 110 ps on their own. The router keeps the
+  least width of a wider rule on M4 to M7, a rule of wider spacing pushed
+  neighbouring nets into detours (run 37), and resizing their drivers left
+  55 pins over the limit in the first trials. The A0 flow's blocked M7
+  tracks (section 7.5) took the top's worst pin to 113.9 ps (run 44), and
+  one resize in the round took it to 109.9 ps, 0.1 ps under the limit.
+- A round is taken back when it leaves more pins over the limit, a worse
+  pin over it, new hold misses or setup under zero, but the round does not
+  look for a smaller change in its place.
 - The top's load on a net driven from a lane output is not passed back
   into the lane's constraints.
 - The clock wiring is not compared between A0 and B0, and the router may

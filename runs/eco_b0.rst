@@ -338,13 +338,57 @@ global route then began with 120,655 gcell edges short of tracks, against
 at -420.4 ps on global routes after repair, against -61.0 ps. The run was
 stopped there and the rule was not kept.
 
-7. Open
+7. Top on runs 43 and 44
+========================
+
+Runs 43 and 44 block every other M7 track over the lanes
+(``runs/top_transition.rst``, section 9), and the B0 round keeps to the
+blocked tracks, which stay in the database. On run 43 the round, as it
+stood, took the worst pin from 111.2 to 143.6 ps in its first round
+(pins over 110 ps from 3 to 6) and to 113.0 ps in its second (4 pins).
+
+Two changes followed (commit 4f7a305). A round that raises the count of
+pins over 110 ps, raises the worst pin above both 110 ps and its start,
+adds hold ends under zero or takes setup under zero is taken back: its
+start, A0 or the last round kept, is copied back as the result and the
+reports are written again (``eco/b0.py``). The wider spacing of the
+round is kept to M4 to M6 at the top, since a wire between two blocked
+M7 tracks cannot have it (``B0_WIDE_LAYERS``).
+
+``make b0-level`` of the top on run 44, against the B0 lane's views, at 4
+threads::
+
+   cells of A0, fill and taps aside     82811
+   cells added                          0
+   cells resized                        1
+   cells moved                          0
+   changed, share of A0 cells           1 (0.00%), limit 5%
+   largest move                         0.000 um (none), limit 10 um
+   rounds                               2
+   last round taken back                no
+
+                                                  A0      round 1      round 2           B0
+   setup, SS (ps)                              16.37        16.37        16.37        16.37
+   hold, FF, 10 ps uncertainty (ps)             8.37         8.37         8.37         8.37
+   hold ends under 3 ps                            0            0            0            0
+   worst pin transition (ps)                   113.9        109.9        109.9        109.9
+   worst transition pin                 rebuffer10687/A rebuffer50799/A rebuffer50799/A rebuffer50799/A
+   pins over 110 ps                                2            0            0            0
+   pins over 100 ps                                4            3            3            3
+
+The first round resized one driver and gave three nets the wider spacing
+on M4 to M6; five nets were routed again. No round was taken back, so the
+rule has not yet been seen to act on a layout; the figures of run 43
+above are those that it would have taken back.
+
+8. Open
 =======
 
-- The top's B0 leaves 10 pins over 110 ps on run 39, the worst 165.5 ps
-  (run 36: 9, 130.4 ps). The nets need repeater sites where they cross the
-  north row, which changes the A0 floorplan, and the round's reroute puts
-  other long runs between neighbours.
+- On run 44 the top's B0 round leaves no pin over 110 ps on its own
+  extraction (worst 109.9 ps), with 0.1 ps to spare; the sign-off's
+  reading of the B0 top has not been taken. On run 39 it left 10 pins over
+  110 ps (worst 165.5 ps).
+- The rule that takes back a worse round has not yet acted on a layout.
 - The lane's B0 sign-off is OPEN on its frozen and goals checks, which
   cannot pass an unchanged level (``signoff/pending``); its other checks
   are in the README.

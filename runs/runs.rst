@@ -73,6 +73,12 @@ first routed run.
    38   top       detailed     6        stopped   stopped     n/a    n/a        1,216     n/a         Top transition (stopped)
    39   top       routed       6        +8.5      0           +15.9  0          0         11,762      Top transition, sign-off
    40   top       global route 6        -420.4    -17,879.1   +10.0  1          n/a       n/a         Second stepping (stopped)
+   41   top       detailed     6        -265.4    -4,729.8    -6.2   16         0         n/a         Top transition (stopped)
+   42   top       routed       6        +11.5     0           +12.6  0          0         n/a         Top transition
+   43   top       routed       6        +13.4     0           +15.7  0          0         n/a         Top transition
+   44   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition, sign-off
+   45   top       detailed     6        stopped   stopped     n/a    0          63,945    n/a         Top transition (stopped)
+   46   top       routed       6        -8.8      -8.8        +15.8  2          0         n/a         Top transition (stopped)
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -104,5 +110,10 @@ run 37 run 36 with a spacing rule in the slew round, and run 38 run
 of commit 67e507e, run 36 with its lanes' delay chains trimmed on the
 routed layout, also in ``top_transition.rst``. Run 40, run 39 from its
 tree with a spacing rule on the nets over the lanes, is recorded in
-``eco_b0.rst``. The other records are ``first_synthesis.rst``,
+``eco_b0.rst``. Runs 41 to 46, with alternate M7 tracks over the lanes
+blocked, are recorded in ``top_transition.rst``: run 41 blocked them ahead
+of global routing, runs 42 to 44 after it, and run 44 is the top of
+commit a7e449a with run 35's lane; run 41's row gives the figures after
+detailed routing, where it was stopped, and run 45's the detailed
+router's last count. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

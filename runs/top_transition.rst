@@ -280,3 +280,107 @@ item). A whole run with that configuration has not been made.
    Power, TT, with six lanes        446.89 mW                          446.9 mW
    Checks passed                    27 (two stale pending rows)        28 (levels open)
    ================================ ================================== ==================================
+
+
+9. Alternate M7 tracks over the lanes (runs 41 to 46)
+=====================================================
+
+Cause
+-----
+
+OpenRCX's extraction of run 39, read net by net, puts most of the load
+of the long crossing nets in coupling. Of the 5,461 nets of 1.5 to
+2.6 kohm (the nets that cross a row of lanes), the median carries 54% of
+its capacitance as coupling, and the worst carry 27 to 35 fF, of which 20
+to 29 fF is coupling to a neighbouring M7 run at the least spacing::
+
+   net        total    coupling   resistance   load
+   net66419   35.0 fF  29.4 fF    1,963 ohm    load_slew31550/A
+   net35057   29.0 fF  21.3 fF    2,015 ohm    rebuffer50963/A
+   net61981   28.3 fF  21.0 fF    1,960 ohm    rebuffer62853/A
+
+``net65659`` of run 39's B0 round, with the same cells and length, read
+65.9 ps at its load with 5.3 fF of coupling and 163.4 ps with 31.2 fF
+(section 6 of ``eco_b0.rst``). The nets need neighbours further away
+rather than wider wires or repeaters. M7 over the lanes is about a tenth
+used, so every other track there can be given up.
+
+Runs
+----
+
+- Run 41 blocked every other M7 track over each row of lanes and its
+  channels, by obstructions of the least width, ahead of global routing.
+  The global router's congestion passes did not settle (16 gcell edges
+  short after 42 extra passes, against none after 5) and took nets round
+  the lanes: setup on global routes read -396.9 ps ahead of repair,
+  against -66.3 ps in run 39, and -265.4 ps after detailed routing. The
+  run was stopped.
+- Run 42 blocks the same tracks after global routing, ahead of detailed
+  routing, so the global routes are run 39's. The flow's slew round then
+  found 11 pins over 100 ps on OpenRCX's extraction (worst 118.3 ps)
+  against 112 (worst 154.0 ps). One clock pin,
+  ``clkbuf_3_0_0__16000_/A``, read 85.8 ps against the clock limit of
+  80 ps: the clock nets' rule asks twice the spacing, which a wire
+  between two blocked tracks cannot have, and the router wrote the clock
+  wire over the lane with the default spacing.
+- Run 43 leaves the tracks of each clock net's global route, and one on
+  either side, open. The clock pin went back under its limit. On
+  OpenRCX's extraction (the B0 round's reading of A0) the worst data pin
+  read 111.2 ps, with 3 pins over 110 ps and 14 over 100 ps. The worst
+  eight nets ran 117 to 128 um of M5, at 2.7 to 3.1 kohm, along the edges
+  of the channels, in the global routing cells that straddle a lane's
+  edge and so had kept their M5 tracks.
+- Run 44 (commit a7e449a) also closes M3 and M5 to global routing 2 um
+  into the lanes on either side of each channel, where the lanes' own
+  obstructions close those layers anyway.
+- Run 45 also blocked M3 and M5 in the channels for detailed routing. The
+  global router counts M7 in the channels at its full capacity, which the
+  blocked tracks halve, and the detailed router had escaped onto M5
+  there. With M5 closed it did not converge (63,945 violations after six
+  passes, most of them M7 spacing) and the run was stopped.
+- Run 46 was run 44 with M7 given to the global router at half its
+  capacity over each row of lanes and its channels, where the tracks are
+  later blocked. Setup on global routes after repair fell to -118.7 ps
+  (run 44: -11.3 ps) and the post-route repair ended at -8.8 ps, with 14
+  pins over 100 ps ahead of the slew round (worst 118.4 ps). The run was
+  stopped before its extraction and not kept.
+
+.. table:: Runs 39 to 44, flow and OpenRCX's extraction at SS
+
+   ============================================= ========== ========== ========== ==========
+   Figure                                        Run 39     Run 42     Run 43     Run 44
+   ============================================= ========== ========== ========== ==========
+   Setup on global routes, after repair          -61.0 ps   -61.0 ps   -61.0 ps   -11.3 ps
+   Pins over 100 ps ahead of the slew round      112        11         11         7
+   Worst pin ahead of the slew round             154.0 ps   118.3 ps   118.3 ps   114.7 ps
+   Setup, flow, SS                               +8.5 ps    +11.5 ps   +13.4 ps   +11.3 ps
+   Hold, flow, FF                                +15.9 ps   +12.6 ps   +15.7 ps   +15.8 ps
+   Worst data pin, OpenRCX                       139.0 ps              111.2 ps   113.9 ps
+   Pins over 110 ps, OpenRCX                     15                    3          2
+   Pins over 100 ps, OpenRCX                     53                    14         4
+   Setup, SS, OpenRCX                            +9.97 ps              +14.36 ps  +16.37 ps
+   Hold, FF, 10 ps uncertainty, OpenRCX          +8.17 ps              +7.25 ps   +8.37 ps
+   ============================================= ========== ========== ========== ==========
+
+The OpenRCX rows are the B0 round's reading of each A0 layout
+(``eco/b0_rcx.tcl``, ``eco/b0_report.tcl``); run 42's layout was
+overwritten before it was read. Runs 41 to 46 were built at eight threads
+in build folders of their own, each from the first stage that its change
+touches; the global routes of runs 42 and 43 equal run 39's byte for
+byte. The routed layout of run
+44 has no router violation.
+
+Run 44's two pins over 110 ps (``rebuffer10687/A`` at 113.9 ps and
+``rebuffer50799/A`` at 113.1 ps) lie on nets that the global router put
+on M7 and the detailed router took onto about 120 um of M5 in a channel::
+
+   - net10685 ( rebuffer10685 Y ) ( rebuffer10687 A )
+   NEW M7 ( 522128 373840 ) ( * 379088 )
+   NEW M5 ( 522252 243132 ) ( * 373840 )
+
+Its global route ran on M7 in the gcell columns at x = 522.12 to
+523.26 um, where a supply strap and the blocked tracks leave few tracks.
+Giving the global router the capacity that the blocked tracks leave (run
+46) cost setup and did not lower the count, so the two pins stand over
+the B0 limit in A0; the B0 round brings both under it (``eco_b0.rst``,
+section 7).
