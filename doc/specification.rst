@@ -1390,7 +1390,7 @@ treated as listed below.
 Both limits are judged by ``checks/eco_check.py`` against the A0 DEF
 (``make b0-check-lane``, ``make b0-check-top``), whose base holds the
 macros. The lane of run 35 has 62,408 instances by that count, 10 of them
-memories, and the top of run 39 has 82,670, six of them lanes. The
+memories, and the top of run 44 has 82,811, six of them lanes (run 39: 82,670). The
 sign-off goals of B0 leave the macros out and are 3,119 in the lane, 5%
 of run 35's 62,398, and 4,133 at the top, 5% of run 39's 82,664.
 

@@ -377,7 +377,27 @@ threads::
    pins over 100 ps                                4            3            3            3
 
 The first round resized one driver and gave three nets the wider spacing
-on M4 to M6; five nets were routed again. No round was taken back, so the
+on M4 to M6; five nets were routed again. ``checks/eco_check.py``, run by
+hand with the round's own transition listing alone, since the top's B0
+sign-off has not been run (``make b0-check-top`` reads both)::
+
+   PASS  largest move: 0.000 um (none), limit 10 um
+   PASS  changed share: 1 of 82811 cells (0.00%; 0 added, 1 resized, 0 moved, 0 removed), limit 5%
+   PASS  macros: 6 in A0, 0 differ
+   PASS  grid shapes: special nets equal (fb9db218297e against fb9db218297e)
+   PASS  worst transition: 109.9 ps at rebuffer50799/A, limit 110 ps
+
+``make b0-flat-timing`` on the B0 lane and this B0 top passed all eight
+checks::
+
+   PASS  flat setup func slow: WNS +11.6 ps, TNS 0.0 ps
+   PASS  flat hold func fast: WNS +1.1 ps, TNS 0.0 ps, worst between registers +10.8 ps
+   PASS  flat setup shift slow: WNS +486.2 ps, TNS 0.0 ps
+   PASS  flat hold shift fast: WNS +3.9 ps, TNS 0.0 ps, worst between registers +11.1 ps
+
+and the four of the other corners. ``make equiv-b0-top`` proved the B0
+netlist equal to run 44's (exit 0, 4 s), and ``make b0-check-bad`` failed
+all five limits on its bad input, as it should. No round was taken back, so the
 rule has not yet been seen to act on a layout; the figures of run 43
 above are those that it would have taken back.
 

@@ -384,3 +384,17 @@ Giving the global router the capacity that the blocked tracks leave (run
 46) cost setup and did not lower the count, so the two pins stand over
 the B0 limit in A0; the B0 round brings both under it (``eco_b0.rst``,
 section 7).
+
+Flat timing and the target checks ran on run 44 with run 35's lane. Every
+target of ``make targets`` passes (level skew -5.5 to +1.9 ps at SS and
+-0.1 to +4.3 ps at FF, top SLVT share 13.0%, top hold cells 5.07% of cell
+area), and flat timing passes in both modes::
+
+   PASS  flat setup func slow: WNS +11.6 ps, TNS 0.0 ps
+   PASS  flat hold func fast: WNS +6.1 ps, TNS 0.0 ps, worst between registers +15.8 ps
+   PASS  flat setup shift slow: WNS +486.2 ps, TNS 0.0 ps
+   PASS  flat hold shift fast: WNS +8.9 ps, TNS 0.0 ps, worst between registers +16.1 ps
+
+``make b0-port-hold`` on OpenRCX's extraction of run 44 gives the least
+hold at a lane port as +14.1 ps at FF with 10 ps of uncertainty, on the
+outputs of ``g_lane[4]`` (specification, section 12.5).
