@@ -8,7 +8,7 @@ Zstandard Frame Assembler: Integration Notes
 ==============================================
 
 The assembler is delivered as the hardened top ``zfa_top``, a block of
-786.294 x 393.147 um (run 39) that holds six placements of the hardened
+786.294 x 393.147 um (run 44) that holds six placements of the hardened
 lane ``zfa_lane``, 254.448 x 127.440 um (run 35). It abuts the
 match-finder cluster along its whole north edge, and every wide port
 crosses that edge. The ports and registers are defined in the interface
@@ -40,8 +40,8 @@ second stepping's ECO runs.
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 27 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
-   B0        Top     Two B0 rounds on run 39: 27 cells resized and    Not run. 10 data pins remain over 110 ps
-                     10 moved
+   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      Not run. No data pin over 110 ps on the
+                     move                                             round's extraction (worst 109.9 ps)
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0
@@ -216,15 +216,16 @@ for hold, with the stepping's own hold uncertainty.
    A0        Lane    +24.3 ps         +16.7 ps         98.1 ps                  Sign-off, run 35
    A0        Top     +9.9 ps          +13.2 ps         139.0 ps                 Sign-off, run 39
    B0        Lane    +24.3 ps         +11.7 ps         98.1 ps                  Sign-off of the B0 lane
-   B0        Top     +9.7 ps          +8.2 ps          165.5 ps                 B0 round on run 39, OpenRCX
+   B0        Top     +16.4 ps         +8.4 ps          109.9 ps                 B0 round on run 44, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
 
-The A0 top of run 39 leaves 15 data pins over the B0 limit of 110 ps, and
-B0 leaves 10. All are loads of nets from the port band to the spine that
-cross the north row of lanes, where no repeater can stand, so the B0 top
-does not meet its transition limit. The B0 round's reroute also put one
-such run between two others, whose load reads 165.5 ps, over A0's own
-limit of 160 ps as well.
+The A0 top of run 44 leaves 2 data pins over the B0 limit of 110 ps on
+OpenRCX's extraction (worst 113.9 ps), and B0 leaves none (worst
+109.9 ps, 0.1 ps under the limit). These are loads of nets from the port
+band to the spine that cross the north row of lanes, where no repeater can
+stand. Every other M7 track over the lanes is left empty, so that two such
+runs stand at least two pitches apart. The B0 top's sign-off has not been run,
+so its transition as the sign-off reads it is not yet known.
 
 4. Clock arrival at the lanes
 =============================
@@ -235,23 +236,23 @@ registers are clocked near the top's registers on the mean. On the routed
 layout each chain buffer takes the RVT, LVT or SLVT cell of the same
 footprint that brings its lane nearest, and a lane still early takes one
 more buffer. A lane's mean is its pin's arrival plus the middle of its
-timing model's insertion delay. The arrivals of run 39 against the top
-registers' mean (679.8 ps at SS and 421.3 ps at FF) are listed below.
+timing model's insertion delay. The arrivals of run 44 against the top
+registers' mean (680.2 ps at SS and 421.7 ps at FF) are listed below.
 
-.. table:: Lane registers' mean clock arrival against the top's, run 39
+.. table:: Lane registers' mean clock arrival against the top's, run 44
 
    ============== ============= ============= ==============================
    Lane           Slow corner   Fast corner   Place
    ============== ============= ============= ==============================
-   ``g_lane[0]``  +2.0 ps       +2.9 ps       North row, west
-   ``g_lane[1]``  -4.5 ps       +4.7 ps       North row, middle
-   ``g_lane[2]``  -0.5 ps       +1.8 ps       North row, east
-   ``g_lane[3]``  +0.2 ps       +0.3 ps       South row, west
-   ``g_lane[4]``  -5.0 ps       +4.3 ps       South row, middle
-   ``g_lane[5]``  -1.9 ps       +3.9 ps       South row, east
+   ``g_lane[0]``  +1.9 ps       +2.5 ps       North row, west
+   ``g_lane[1]``  -4.9 ps       +4.3 ps       North row, middle
+   ``g_lane[2]``  -0.5 ps       +1.7 ps       North row, east
+   ``g_lane[3]``  -0.1 ps       -0.1 ps       South row, west
+   ``g_lane[4]``  -5.5 ps       +3.8 ps       South row, middle
+   ``g_lane[5]``  -2.0 ps       +3.8 ps       South row, east
    ============== ============= ============= ==============================
 
-The lanes' clock pins see the clock at 369 to 376 ps at SS and 236 to
+The lanes' clock pins see the clock at 368 to 377 ps at SS and 236 to
 239 ps at FF (early edge), and the target of 10 ps is met at both
 corners. B0 keeps the trees and the chains at the lanes' pins.
 

@@ -395,6 +395,12 @@ area), and flat timing passes in both modes::
    PASS  flat setup shift slow: WNS +486.2 ps, TNS 0.0 ps
    PASS  flat hold shift fast: WNS +8.9 ps, TNS 0.0 ps, worst between registers +16.1 ps
 
+``make layout-top`` from an empty build folder at commit bf6af2d, whose
+flow is that of commit a7e449a (its later commits change the B0 round,
+CI's model step and the records), at eight threads, rebuilt the lane as
+run 35 and the top as run 44 byte for byte: DEF, netlist, SPEF and GDS of
+both, and the lane's views. It took 24 minutes.
+
 ``make b0-port-hold`` on OpenRCX's extraction of run 44 gives the least
 hold at a lane port as +14.1 ps at FF with 10 ps of uncertainty, on the
 outputs of ``g_lane[4]`` (specification, section 12.5).
