@@ -397,7 +397,23 @@ checks::
 
 and the four of the other corners. ``make equiv-b0-top`` proved the B0
 netlist equal to run 44's (exit 0, 4 s), and ``make b0-check-bad`` failed
-all five limits on its bad input, as it should. No round was taken back, so the
+all five limits on its bad input, as it should.
+
+``signoff run signoff/zfa_top_b0.toml --only frozen,goals``, in an output
+folder of its own, beside the A0 top's whole run::
+
+   PASS  frozen       8 of 8 items passed, 797 s
+   ERROR goals        4 of 7 items passed, 0 s
+           error bytes_per_cycle_per_lane: this run measured no figure bench_bytes_per_cycle; ...
+           error die_area_um2: this run measured no figure die_area_um2; ...
+           error die_aspect: this run measured no figure die_width_um; ...
+   figures: cells_changed=1
+
+The four change goals passed (one cell changed against 4,133 allowed). The
+three goals of the locked limits read figures of the bench and of the
+size check, which a run of these two checks alone does not make, so they
+stand until a whole run. The trees, pins, pin order, outline and V7 to M9
+are kept. No round was taken back, so the
 rule has not yet been seen to act on a layout; the figures of run 43
 above are those that it would have taken back.
 
@@ -413,4 +429,5 @@ above are those that it would have taken back.
   cannot pass an unchanged level (``signoff/pending``); its other checks
   are in the README.
 - The top's whole B0 sign-off and ``make b0-check-top`` with the
-  sign-off's report were not run; its frozen check passed alone.
+  sign-off's report were not run; on run 44 its frozen check and its four
+  change goals passed in a run of their own.
