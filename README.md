@@ -135,24 +135,28 @@ which installs the Python packages and the `zstd` command, then runs
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 84658bd it passed all 17
-steps from a clean clone with an empty HOME in 766 s.
+floorplan and scan target checks. At commit 7ec07c8 it passed all 17
+steps from a clean clone with an empty HOME in 751 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
-  changed.
+  changed. From an empty build folder it took 24 minutes on 8 cores and
+  gave run 35's lane and run 44's top byte for byte.
 - `make b0` builds the second stepping (B0) of both levels from the A0
-  layouts by the ECO scripts in `eco/`.
+  layouts by the ECO scripts in `eco/` (19 minutes after `make layout`;
+  the B0 top came out as in the records).
 - `make signoff` builds both steppings and signs off all four levels with
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
   stepping, the B0 change limits and the proofs of each B0 netlist against
   A0's. `make signoff-a0` and `make signoff-b0` take one stepping. The
-  top's whole sign-off alone took 3.5 h on 8 cores (run 39) and needs
+  top's whole sign-off alone took 3.5 h on 8 cores (run 39), 3.8 h with
+  other runs beside it (run 44), and needs
   about 25 GB, so two of them cannot run side by side on a 47 GB machine,
   and by these figures a whole `make signoff` would take about 10 h.
 - `make handoff` gathers each stepping's GDS, LEF, Liberty at three
-  corners, netlists, SPEF and constraints in `build/handoff`.
+  corners, netlists, SPEF and constraints in `build/handoff`; after the
+  two builds above it wrote both steppings' views in 4 minutes.
 - `make pictures` draws the routed levels into `doc/images`.
 
 The machine's `signoff` command is the project's sign-off and must be
