@@ -34,9 +34,10 @@ second stepping's ECO runs.
    ========= ======= ================================================ ==========================================
    A0        Lane    Run 35 (the same DEF, netlist and views as run   SIGNOFF PASS
                      22)
-   A0        Top     Run 39, with the grid of section 5, trimmed      SIGNOFF OPEN only on levels, which read
-                     delay chains at the lanes' clock pins, and M3    the B0 lane's report; every other check
-                     and M5 closed in the channels                    passed, drc and ir included
+   A0        Top     Run 44, with the grid of section 5, trimmed      SIGNOFF PASS, 29 checks
+                     delay chains at the lanes' clock pins, M3 and
+                     M5 closed in the channels and every other M7
+                     track over the lanes blocked
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 27 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
@@ -214,7 +215,7 @@ for hold, with the stepping's own hold uncertainty.
    Stepping  Level   Setup (SS)       Hold (FF)        Worst data transition    Source
    ========= ======= ================ ================ ======================== ======================================
    A0        Lane    +24.3 ps         +16.7 ps         98.1 ps                  Sign-off, run 35
-   A0        Top     +9.9 ps          +13.2 ps         139.0 ps                 Sign-off, run 39
+   A0        Top     +16.2 ps         +13.4 ps         113.9 ps                 Sign-off, run 44
    B0        Lane    +24.3 ps         +11.7 ps         98.1 ps                  Sign-off of the B0 lane
    B0        Top     +16.4 ps         +8.4 ps          109.9 ps                 B0 round on run 44, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
@@ -310,7 +311,7 @@ figures are listed below.
    A0        Lane    0.75% on the worse rail                       1.0%   Sign-off, run 35
    A0        Top     10.3 mV (1.47%) on VDD and 10.4 mV (1.49%)    2.0%   Estimate at the floorplan
                      on VSS at the lanes' supply pins
-   A0        Top     1.47% (VDD) and 1.50% (VSS)                   2.0%   Sign-off, run 39
+   A0        Top     1.47% (VDD) and 1.50% (VSS)                   2.0%   Sign-off, run 44
    B0        Lane    0.71% (VDD), 0.75% (VSS)                      1.0%   Sign-off of the B0 lane
    B0        Top     The grid of A0, unchanged                     2.0%
    ========= ======= ============================================= ====== ==================================

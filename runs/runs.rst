@@ -76,7 +76,7 @@ first routed run.
    41   top       detailed     6        -265.4    -4,729.8    -6.2   16         0         n/a         Top transition (stopped)
    42   top       routed       6        +11.5     0           +12.6  0          0         n/a         Top transition
    43   top       routed       6        +13.4     0           +15.7  0          0         n/a         Top transition
-   44   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition, sign-off
+   44   top       routed       6        +11.3     0           +15.8  0          0         11,785      Top transition, sign-off
    45   top       detailed     6        stopped   stopped     n/a    0          63,945    n/a         Top transition (stopped)
    46   top       routed       6        -8.8      -8.8        +15.8  2          0         n/a         Top transition (stopped)
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================

@@ -38,17 +38,17 @@ zfa_top,bench_cycles,6383
 zfa_top,bench_incompressible_bytes_per_cycle,55.737
 zfa_top,bench_lanes,6
 zfa_top,bytes_per_cycle_per_lane,8.556
-zfa_top,cell_area_um2,11762.1
+zfa_top,cell_area_um2,11785
 zfa_top,core_area_um2,204941
 zfa_top,die_area_um2,309129
 zfa_top,die_aspect,2
 zfa_top,excepted_endpoints,572
 zfa_top,exceptions,20
-zfa_top,hold_slack_ns,0.013191
+zfa_top,hold_slack_ns,0.013362
 zfa_top,max_delays_ns,11
 zfa_top,period_ns,1
-zfa_top,power_mw,446.902
-zfa_top,setup_slack_ns,0.009892
+zfa_top,power_mw,446.981
+zfa_top,setup_slack_ns,0.016158
 zfa_top,synth_cells,33364
 zfa_top,timed_endpoints,64348
-zfa_top,wire_length_um,1.55492e+06
+zfa_top,wire_length_um,1.55693e+06

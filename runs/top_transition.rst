@@ -404,3 +404,44 @@ both, and the lane's views. It took 24 minutes.
 ``make b0-port-hold`` on OpenRCX's extraction of run 44 gives the least
 hold at a lane port as +14.1 ps at FF with 10 ps of uncertainty, on the
 outputs of ``g_lane[4]`` (specification, section 12.5).
+
+
+10. Whole sign-off of run 44
+============================
+
+The top's whole sign-off ran on run 44 (commit a7e449a) with run 35's
+lane, on 8 cores, with ``--record``, in 4 h 2 min, with flat timing, the
+B0 round, a rebuild from an empty build folder and CI beside it::
+
+   PASS  drc          3 of 3 items passed, 8502 s
+   PASS  electrical   13 of 13 items passed, 8988 s
+   PASS  slack        42 of 42 items passed, 8997 s
+   PASS  ir           2 of 2 items passed, 9892 s
+   PASS  routing      6 of 6 items passed, 14519 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS zfa_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The electrical check's report at SS puts the worst data pin where the B0
+round's reading of A0 put it::
+
+   Pin                                        Limit        Slew       Slack
+   rebuffer10687/A                         0.160000    0.113865    0.046135 (MET)
+
+Its figures, recorded in ``runs/signoff.csv``: setup slack +16.158 ps,
+hold slack +13.362 ps, power 446.98 mW at TT, cell area 11,785 um2,
+wire length 1.5569 m. The DRC deck ran on 632 of the die's 3,160
+windows, and its 1,146,558 markers lie in 16 rules that stock blocks
+break too.
+
+.. table:: Top sign-off figures, runs 39 and 44
+
+   ================================ ================================== ==================================
+   Figure                           Run 39                             Run 44
+   ================================ ================================== ==================================
+   Setup slack, SS                  +9.9 ps                            +16.2 ps
+   Hold slack, FF, 5 ps             +13.2 ps                           +13.4 ps
+   Worst data transition, SS        139.0 ps (``load_slew31550/A``)    113.9 ps (``rebuffer10687/A``)
+   Static IR drop                   1.47% VDD, 1.50% VSS               1.47% VDD, 1.50% VSS
+   Power, TT, with six lanes        446.9 mW                           447.0 mW
+   Checks passed                    28 (levels open)                   29 (SIGNOFF PASS)
+   ================================ ================================== ==================================

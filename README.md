@@ -15,7 +15,7 @@ byte aligner onto a 512-bit egress stream, writes frame and block headers,
 appends the checksum and reports each frame's content size on a patch
 channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
-![Routed top of run 39: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
+![Routed top of run 44: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
@@ -27,19 +27,16 @@ is as follows.
   DEF, netlist, views and GDS as run 22 and as this commit's flow) and
   signed it off whole with 28 checks passed, its figures recorded in
   [runs/signoff.csv](runs/signoff.csv).
-- **Top, first stepping (A0)**: the whole sign-off of run 39 (the build
-  of commit 67e507e, whose lanes' clock chains are trimmed on the routed
-  layout) ended in SIGNOFF OPEN with 28 checks passed, among them
-  equivalence to the RTL, gate simulation, LVS, DRC (no judged rule
+- **Top, first stepping (A0)**: SIGNOFF PASS. The whole sign-off of run
+  44, the build of commit a7e449a with run 35's lane, passed all 29 checks, among
+  them equivalence to the RTL, gate simulation, LVS, DRC (no judged rule
   broken), routing, crossings, the power grid, static IR drop (1.47% on
   VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
-  139.0 ps against 160 ps) and slack in both modes at every corner (setup
-  +9.9 ps at SS, hold +13.2 ps at FF). Only its levels check was open: it
-  took the B0 lane's OPEN report, which lies on the same GDS and RTL, for
-  the A0 lane's. The top's configuration now names the A0 lane's run, and
-  `signoff run signoff/zfa_top.toml --only levels` then passes. A whole
-  run with that configuration has not been made, so the top is not yet
-  signed off.
+  113.9 ps against 160 ps) and slack in both modes at every corner (setup
+  +16.2 ps at SS, hold +13.4 ps at FF), and the levels check on the
+  A0 lane's run. Its figures are recorded in
+  [runs/signoff.csv](runs/signoff.csv). `make layout-top` from an empty
+  build folder rebuilds run 44 byte for byte.
 - **Lane, second stepping (B0)**: the B0 round found nothing to repair
   (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
   left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
@@ -47,58 +44,66 @@ is as follows.
   27 checks pass under the B0 limits, and the frozen and goals checks
   stop because the layout equals its start, which is listed as a fault
   of the sign-off tool in [signoff/pending](signoff/pending).
-- **Top, second stepping (B0)**: two B0 rounds on run 39 changed 37
-  cells (0.04%, largest move 6.5 um) and took the data pins over 110 ps
-  from 15 to 10, but the reroute put one long run between two others and
-  the worst pin rose to 165.5 ps. Flat timing of both B0 levels with
-  10 ps of hold uncertainty passes both modes at both corners (hold
-  +1.0 ps functional, +4.8 ps shift; setup +8.4 ps). Its whole sign-off
-  has not been run; the frozen check alone passed (8 of 8 items: trees,
-  pins, outline and upper grid kept).
+- **Top, second stepping (B0)**: the B0 round on run 44 resized one
+  driver and leaves no data pin over 110 ps on OpenRCX's extraction, which
+  the sign-off also uses (worst 109.9 ps, 0.1 ps under the limit; A0
+  113.9 ps with 2 pins over), with hold +8.4 ps at 10 ps of uncertainty.
+  Flat timing of both B0 levels passes both modes at both corners (hold
+  +1.1 ps functional, +3.9 ps shift; setup +11.6 ps), the B0 netlist is
+  proved equal to A0's, and the frozen check (trees, pins, outline and
+  upper grid kept) and the four change goals pass in a run of their own.
+  Its whole sign-off has not been run: it needs about 25 GB beside the A0
+  top's run and 3.5 h after it, and its levels check would read the B0
+  lane's OPEN report.
 
 Flat timing of both A0 levels passes both modes at both corners without
-an allowance, and in run 39 the lanes' registers are clocked within 5.0 ps
-of the top's at both corners. One target of the project's own is missed:
-the A0 top leaves 15 data pins over the second stepping's 110 ps (run 39).
-Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit 84658bd from a clean
-clone with an empty HOME, in 766 s.
+an allowance, and in run 44 the lanes' registers are clocked within 5.5 ps
+of the top's at both corners. Since run 42 every other M7 track over the
+lanes is blocked after global routing, which cut the coupling of the long
+nets from the port band to the spine: the A0 top's pins over the second
+stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
+113.9 ps, run 44). Those two are the one target of the project's own that
+A0 still misses. Every open item stands in
+[signoff/pending](signoff/pending) with its figure and cause. CI passed
+all 17 steps at commit 7ec07c8 from a clean clone with an empty HOME, in
+751 s.
 
 ## Targets and results
 
 Lane A0 figures come from its whole sign-off of run 35 (commit e220826)
-and top A0 figures from the top's whole sign-off of run 39 (commit
-67e507e, with run 35's lane). Flat timing and the target checks
+and top A0 figures from the top's whole sign-off of run 44 (commit
+a7e449a, with run 35's lane). Flat timing and the target checks
 (`make flat-timing`, `make targets`) ran on those two builds. B0 figures
 come from the B0 rounds' own reports on OpenRCX's extraction, which the
-sign-off also uses, and from the B0 lane's sign-off. Run numbers refer to
+sign-off also uses, from the B0 lane's sign-off and from the B0 top's
+frozen and goals checks. Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
 |---|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +9.9 ps; flat +8.7 ps | lane +24.3 ps; top +9.7 ps (round); flat +8.4 ps | met |
-| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.2 ps; flat +5.8 ps | lane +11.7 ps; top +8.2 ps (round); flat +1.0 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 139.0 ps at SS, under 160 ps | lane 98.1 ps; top 165.5 ps, 10 pins over 110 ps (round) | A0 met; B0 top open |
-| Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 15 pins, worst 139.0 ps (OpenRCX, run 39) | | open |
-| Level balance | lanes' registers within about 10 ps of the top's | -5.0 to +2.0 ps at SS, +0.3 to +4.7 ps at FF (run 39) | unchanged | met |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.4 ps (round); flat +11.6 ps | met |
+| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (round); flat +1.1 ps | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.9 ps, no pin over 110 ps (round) | A0 met; B0 met in the round, its sign-off not run |
+| Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 2 pins, worst 113.9 ps (sign-off and OpenRCX, run 44) | | open |
+| Level balance | lanes' registers within about 10 ps of the top's | -5.5 to +1.9 ps at SS, -0.1 to +4.3 ps at FF (run 44) | unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
 | Lanes | 6 to 8, nearest 190,000 placed cells | 6 | 6 | chosen from the first synthesis |
-| Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,052 without fill and taps (6 x 62,398 + 82,664) | same | over the estimate |
+| Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,193 without fill and taps (6 x 62,398 + 82,805) | same | over the estimate |
 | SRAMs | 80 as planned at eight lanes | 60 (ten a lane) | 60 | follows from six lanes |
-| SLVT share | at most 28% of cells | lane 2.0%, top 13.8%, all 4.1% | | met |
-| Hold buffers | under 8% of cell area | lane 4.74%, top 5.01%, all 4.79% | | met |
+| SLVT share | at most 28% of cells | lane 2.0%, top 13.0%, all 4.0% | | met |
+| Hold buffers | under 8% of cell area | lane 4.74%, top 5.07%, all 4.80% | | met |
 | Lane utilization | 53% | 53.0% at the floorplan, 55.3% placed, 58.5% routed | | met |
 | Lane channels | at most 12 um | 10.4 um | | met |
 | Outlines | 2:1, lane at most 32,500 um2, top at most 310,000 um2 | lane 254.4 x 127.4 um (1.997:1, 32,427 um2), top 786.3 x 393.1 um (2.000:1, 309,124 um2) | unchanged | met |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | as required; no router violation | as required | met |
 | Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.75%; top 1.47% (VDD, 10.3 mV) and 1.50% (VSS, 10.5 mV), fed at 16 um bumps on a 40 um checkerboard | unchanged grid | met |
-| Power | reported | lane 68.2 mW at TT on the workload; top 446.9 mW with its six lanes (run 39) | | reported |
+| Power | reported | lane 68.2 mW at TT on the workload; top 447.0 mW with its six lanes (run 44) | | reported |
 | DRC and LVS | no class of error beyond a stock block's | lane clean; top LVS clean, DRC with no judged rule broken on 632 of 3,160 windows | | met |
 | Scan chains | at most 1,000 flip-flops | 747 (lane), 947 (top), each shifted in simulation | unchanged | met |
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
-| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 37 of 82,670 (0.04%), largest move 6.51 um | met in the rounds |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF OPEN on levels alone, which read the B0 lane's report (28 checks pass) | lane SIGNOFF OPEN (frozen and goals, tool rows); top not run | open |
+| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF PASS (run 44) | lane SIGNOFF OPEN (frozen and goals, tool rows); top not run (frozen and change goals pass alone) | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
