@@ -65,8 +65,8 @@ stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
 113.9 ps, run 44). Those two are the one target of the project's own that
 A0 still misses. Every open item stands in
 [signoff/pending](signoff/pending) with its figure and cause. CI passed
-all 17 steps at commit 7ec07c8 from a clean clone with an empty HOME, in
-751 s.
+all 17 steps at commit d7e7c10 from a clean clone with an empty HOME, in
+726 s.
 
 ## Targets and results
 
@@ -140,8 +140,8 @@ which installs the Python packages and the `zstd` command, then runs
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 7ec07c8 it passed all 17
-steps from a clean clone with an empty HOME in 751 s.
+floorplan and scan target checks. At commit d7e7c10 it passed all 17
+steps from a clean clone with an empty HOME in 726 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
@@ -172,8 +172,10 @@ equivalence, and the steps that each one runs, are listed in
 ## Release
 
 No release has been made. Release 1.0 needs SIGNOFF PASS on all four
-configurations in one `make signoff` from a clean checkout, and the
-second stepping's top transition is open.
+configurations in one `make signoff` from a clean checkout. Today the
+first stepping's two levels each pass on their own runs, the second
+stepping's top has not been signed off, and the second stepping's lane
+stops on the sign-off tool's frozen and goals checks.
 
 ## Documents
 
