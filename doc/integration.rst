@@ -38,7 +38,7 @@ second stepping's ECO runs.
                      delay chains at the lanes' clock pins, M3 and
                      M5 closed in the channels and every other M7
                      track over the lanes blocked
-   B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 27 checks passed under the
+   B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 28 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
    B0        Top     Two B0 rounds on run 44: 1 cell resized, no      Not run. No data pin over 110 ps on the

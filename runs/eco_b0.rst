@@ -417,7 +417,32 @@ are kept. No round was taken back, so the
 rule has not yet been seen to act on a layout; the figures of run 43
 above are those that it would have taken back.
 
-8. Open
+8. Lane B0 sign-off, whole run with signoff 1.6d
+================================================
+
+``signoff run signoff/zfa_lane_b0.toml -j 12`` on the lane's B0 build
+(the A0 layout of run 35, written again by the B0 round) took 22.6
+minutes and a peak of 7.8 GB::
+
+   OPEN  frozen       0 of 1 items passed, 29 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   PASS  electrical   13 of 13 items passed, 428 s
+   PASS  slack        36 of 36 items passed, 445 s
+   PASS  lvs          7 of 7 items passed, 567 s
+   PASS  drc          3 of 3 items passed, 1306 s
+   PASS  ir           2 of 2 items passed, 1346 s
+   OPEN  goals        3 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN zfa_lane_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The two open checks are the rows ``zfa_lane_b0:frozen`` and
+``zfa_lane_b0:goals`` of ``signoff/pending``; the frozen check still
+stops on a layout that equals its start. Its figures: setup +24.34 ps
+(func, SS), hold +11.685 ps (FF, with 10 ps of uncertainty), static drop
+0.746%, power 68.24 mW, 62,398 placed cells, no router violation and no
+DRC violation.
+
+9. Open
 =======
 
 - On run 44 the top's B0 round leaves no pin over 110 ps on its own
@@ -426,8 +451,8 @@ above are those that it would have taken back.
   110 ps (worst 165.5 ps).
 - The rule that takes back a worse round has not yet acted on a layout.
 - The lane's B0 sign-off is OPEN on its frozen and goals checks, which
-  cannot pass an unchanged level (``signoff/pending``); its other checks
-  are in the README.
+  cannot pass an unchanged level (``signoff/pending``); its 28 other
+  checks pass (section 8).
 - The top's whole B0 sign-off and ``make b0-check-top`` with the
   sign-off's report were not run; on run 44 its frozen check and its four
   change goals passed in a run of their own.

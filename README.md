@@ -41,7 +41,7 @@ is as follows.
   (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
   left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
   and the change-limit check passes. Its whole sign-off is SIGNOFF OPEN:
-  27 checks pass under the B0 limits, and the frozen and goals checks
+  28 checks pass under the B0 limits, and the frozen and goals checks
   stop because the layout equals its start, which is listed as a fault
   of the sign-off tool in [signoff/pending](signoff/pending).
 - **Top, second stepping (B0)**: the B0 round on run 44 resized one
