@@ -79,6 +79,8 @@ first routed run.
    44   top       routed       6        +11.3     0           +15.8  0          0         11,785      Top transition, sign-off
    45   top       detailed     6        stopped   stopped     n/a    0          63,945    n/a         Top transition (stopped)
    46   top       routed       6        -8.8      -8.8        +15.8  2          0         n/a         Top transition (stopped)
+   47   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
+   48   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -115,5 +117,7 @@ blocked, are recorded in ``top_transition.rst``: run 41 blocked them ahead
 of global routing, runs 42 to 44 after it, and run 44 is the top of
 commit a7e449a with run 35's lane; run 41's row gives the figures after
 detailed routing, where it was stopped, and run 45's the detailed
-router's last count. The other records are ``first_synthesis.rst``,
+router's last count. Runs 47 and 48, run 44 with a second slew round and
+then with cut resistance in the round's extraction, are recorded in
+``top_transition.rst`` too; neither was kept. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

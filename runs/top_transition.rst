@@ -445,3 +445,68 @@ break too.
    Power, TT, with six lanes        446.9 mW                           447.0 mW
    Checks passed                    28 (levels open)                   29 (SIGNOFF PASS)
    ================================ ================================== ==================================
+
+11. Second slew round and cut resistance (runs 47 and 48)
+=========================================================
+
+Cause
+-----
+
+Run 44's slew round read the load ``rebuffer10687/A`` at 108.1 ps ahead of
+the round and left it there, while the sign-off read it at 113.9 ps. Two
+things lie between those figures. The round resizes drivers and routes
+their nets again, but judges them on estimated wires, so a net that it
+makes worse is not seen. And its extraction (``flow/rcx.tcl``) gives the
+cut layers no resistance, since the technology LEF has none, where the
+B0 round's extraction and the sign-off's take the platform's values. On
+the same layout (run 44's ``5_4_slew``) the two extractions give
+``net10685`` the same 20.5 fF but 2,622 ohm against 2,783 ohm, and its load
+109.3 ps against 113.9 ps.
+
+Runs
+----
+
+- Run 47 added a second round (``5_5_slew``) that repairs on OpenRCX's
+  extraction of the first round's layout, with the first round unchanged.
+  The lane and the top up to ``5_4_slew`` came out as run 35 and run 44
+  byte for byte. The second round read 2 pins over 100 ps on its own
+  extraction (109.3 and 101.7 ps), resized one driver and routed two nets
+  again. Its extraction still lacked the cut resistance, so the run was
+  not read further.
+- Run 48 gave both rounds' extraction the cut layers' resistance as well.
+  The first round then read 11 pins over 100 ps (worst 120.5 ps,
+  ``rebuffer60466/A``) where run 44's read 7, resized 4 drivers and routed
+  8 nets again. The second round read 2 pins over 100 ps, both over
+  110 ps: ``rebuffer10687/A`` at 117.3 ps and ``rebuffer10355/A`` at
+  114.2 ps. Both nets already carried the round's rule, so it changed
+  nothing. Setup +11.3 ps and hold +15.8 ps on the flow's extraction were
+  run 44's.
+
+``net10685`` in run 48 again runs 129 um of M5 in the channel between the
+second and third north lanes (x = 522.06 um), where its global route is
+M7 in the single routing-cell column x = 522.12 to 522.69 um. A supply
+strap and the blocked alternate tracks leave that column almost no M7
+track, and the detailed router leaves the guide's layer for M5 there.
+Every round that routes such a net again has put it back on M5, so the
+rounds' outcome rests on the router's choices rather than on the repair.
+Of the eleven loads that run 48's first round found over 100 ps, seven
+stand at a channel's edge (x = 254.9 to 264.8 um and 520.2 to 521.9 um)
+and four over the middle of the second north lane (x = 384.6 to
+388.8 um), so repeaters in the channels would not reach them all.
+
+Neither run is kept: the flow stays at run 44's, which the sign-off
+passed, and the cut resistance is missing from its slew round's
+extraction (a listed weakness in the README).
+
+.. table:: Runs 44 and 48 at SS
+
+   ============================================== ================ ================
+   Figure                                         Run 44           Run 48
+   ============================================== ================ ================
+   Cut resistance in the slew rounds' extraction  no               yes
+   Pins over 100 ps ahead of the first round      7                11
+   Pins over 110 ps, final, with cut resistance   2                2
+   Worst data pin, final, with cut resistance     113.9 ps         117.3 ps
+   Setup, flow, SS                                +11.3 ps         +11.3 ps
+   Hold, flow, FF                                 +15.8 ps         +15.8 ps
+   ============================================== ================ ================

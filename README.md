@@ -108,6 +108,19 @@ frozen and goals checks. Run numbers refer to
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
 
+## Known weaknesses
+
+- The first stepping's slew round at the top (`flow/slew.tcl`) repairs on
+  an OpenRCX extraction that gives the cut layers no resistance, where the
+  sign-off's extraction and the B0 round's give them the platform's
+  values. On run 44 it read the worst load 4.6 ps under the sign-off
+  (109.3 against 113.9 ps). Run 48 corrected it and ended with a worse
+  pin (117.3 ps), so the flow keeps run 44's extraction
+  ([runs/top_transition.rst](runs/top_transition.rst), section 11).
+- Rerouting a crossing net in the channels between the north lanes puts it
+  back on M5 wherever its global route's column has no free M7 track, so
+  the slew rounds cannot be relied on to lower those loads.
+
 ## RTL freeze
 
 The RTL is frozen at commit e77c08c, the last commit that changed
