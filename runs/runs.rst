@@ -81,6 +81,7 @@ first routed run.
    46   top       routed       6        -8.8      -8.8        +15.8  2          0         n/a         Top transition (stopped)
    47   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
    48   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
+   49   top       slew round   6        -71.0     -154.5      -12.1  n/a        7,203     n/a         Top transition (stopped)
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -119,5 +120,8 @@ commit a7e449a with run 35's lane; run 41's row gives the figures after
 detailed routing, where it was stopped, and run 45's the detailed
 router's last count. Runs 47 and 48, run 44 with a second slew round and
 then with cut resistance in the round's extraction, are recorded in
-``top_transition.rst`` too; neither was kept. The other records are ``first_synthesis.rst``,
+``top_transition.rst`` too; neither was kept. Run 49, repeater rows in
+the channels, stopped in its slew round and is recorded there as well; its
+row gives the post-route repair's figures and the detailed router's first
+count. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

@@ -510,3 +510,22 @@ extraction (a listed weakness in the README).
    Setup, flow, SS                                +11.3 ps         +11.3 ps
    Hold, flow, FF                                 +15.8 ps         +15.8 ps
    ============================================== ================ ================
+
+12. Repeater rows in the channels (run 49)
+==========================================
+
+Seven of the loads that run 48's first round found over 100 ps stand at a
+channel's edge, on nets that run the length of a channel with no
+repeater. Run 49 kept the channels' rows (6.1 um between the end caps,
+with ``ROW_MIN_WIDTH`` lowered from 14 to 5 um), covered them with
+placement blockages through placement, the tree and the post-route
+repair, and opened them to the slew round alone. The rows added 1,936
+row pieces and 3,872 end caps, and the grid reached every rail.
+
+The run was worse from placement on: setup after placement read
+-111.2 ps against run 44's -37.9 ps, after the post-route repair -71.0 ps
+(TNS -154.5 ps) and hold -12.1 ps, and the slew round found 466 pins over
+100 ps, inserted 664 buffers in 464 nets and stopped on global routing
+congestion (GRT-0232). The channels' rails and their vias up to M5 take
+routing resources that the channel nets used, and the placement changed
+with them. The run was not kept and no further channel run was made.
