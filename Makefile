@@ -322,8 +322,9 @@ signoff/zfa_top.bumps.toml: $(BUILD)/zfa_top/6_final.def flow/bumps.py
 
 # Each level of each stepping is signed off in full, the lane ahead of its top,
 # since the top's run reads the lane's. Every step runs, and the target fails if
-# any of them did. signoff-a0 and signoff-b0 take one stepping alone.
-SIGNOFF_FLAGS ?= -j 4
+# any of them did. signoff-a0 and signoff-b0 take one stepping alone. The top's
+# whole runs were measured at eight checks at once (about 4 h and 25 GB each).
+SIGNOFF_FLAGS ?= -j 8
 
 .PHONY: signoff signoff-a0 signoff-b0
 
