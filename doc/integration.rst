@@ -41,8 +41,11 @@ second stepping's ECO runs.
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 28 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
-   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      Not run. No data pin over 110 ps on the
-                     move                                             round's extraction (worst 109.9 ps)
+   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      No verdict on record: 27 checks passed,
+                     move                                             among them electrical (worst data pin
+                                                                      109.873 ps against 110 ps); the report
+                                                                      was lost before routing, levels, goals
+                                                                      and record were read
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0
@@ -225,8 +228,8 @@ OpenRCX's extraction (worst 113.9 ps), and B0 leaves none (worst
 109.9 ps, 0.1 ps under the limit). These are loads of nets from the port
 band to the spine that cross the north row of lanes, where no repeater can
 stand. Every other M7 track over the lanes is left empty, so that two such
-runs stand at least two pitches apart. The B0 top's sign-off has not been run,
-so its transition as the sign-off reads it is not yet known.
+runs stand at least two pitches apart. The B0 top's whole sign-off read
+the same worst pin, ``rebuffer50799/A``, at 109.873 ps against 110 ps.
 
 4. Clock arrival at the lanes
 =============================

@@ -442,17 +442,52 @@ stops on a layout that equals its start. Its figures: setup +24.34 ps
 0.746%, power 68.24 mW, 62,398 placed cells, no router violation and no
 DRC violation.
 
-9. Open
-=======
+9. Top B0 whole sign-off, run without its end
+=============================================
+
+``signoff run signoff/zfa_top_b0.toml -j 8 --record`` ran on the top's
+B0 build of run 44 (against the B0 lane's views) from 06:31 on 22
+December 2026. Its log was read while it ran; by 10:01 these checks had
+passed under the B0 limits:
+
+- lock, size, structure, bench, coverage, design, equiv, rtl, gatesim,
+  mutants, placement, macros, power, drc, crossings, constrained,
+  exceptions, clocks, sdc, corners and parasitics;
+- frozen, 8 of 8 items in 884 s: trees, pins, pin order, outline and
+  V7 to M9 equal to run 44's A0 layout;
+- lvs 7 of 7 and grid 7 of 7;
+- electrical, 13 of 13, with the worst data pin ``rebuffer50799/A`` at
+  109.873 ps against 110 ps (MET), the pin and figure of the B0 round's
+  own reading (section 7);
+- slack, 42 of 42, and ir, 2 of 2 in 11,069 s.
+
+The routing check was still running then (14,519 s on run 44's A0), and
+levels, goals and record were to follow. The run wrote its figures to
+``runs/signoff.csv`` (rows ``zfa_top_b0``: setup +16.152 ps at SS, hold
++8.365 ps at FF with 10 ps of uncertainty, power 446.98 mW, one cell
+changed), so it reached its end, but its machine was shut down before
+its report or its closing lines were read, and the build folder with
+``report.json`` was lost with it. Its verdict is therefore not recorded.
+The levels check reads the B0 lane's report, which is OPEN (section 8),
+so the verdict could not have been PASS.
+
+``make b0-check-top`` with that run's transition report beside the
+round's passed all five limits: one of 82,811 cells resized, no move,
+the macros and the supply shapes equal to A0's, and the worst data pin
+at 109.9 ps. Its output was not kept.
+
+10. Open
+========
 
 - On run 44 the top's B0 round leaves no pin over 110 ps on its own
-  extraction (worst 109.9 ps), with 0.1 ps to spare; the sign-off's
-  reading of the B0 top has not been taken. On run 39 it left 10 pins over
-  110 ps (worst 165.5 ps).
+  extraction (worst 109.9 ps), with 0.1 ps to spare, and the sign-off's
+  electrical check read the same pin at 109.873 ps (section 9). On run
+  39 it left 10 pins over 110 ps (worst 165.5 ps).
 - The rule that takes back a worse round has not yet acted on a layout.
 - The lane's B0 sign-off is OPEN on its frozen and goals checks, which
   cannot pass an unchanged level (``signoff/pending``); its 28 other
   checks pass (section 8).
-- The top's whole B0 sign-off and ``make b0-check-top`` with the
-  sign-off's report were not run; on run 44 its frozen check and its four
-  change goals passed in a run of their own.
+- The top's whole B0 sign-off has no recorded verdict: its report was
+  lost before its routing, levels, goals and record checks were read
+  (section 9). It needs about 4 h and 25 to 33 GB, and cannot run beside
+  the A0 top's whole run on a 47 GB machine.

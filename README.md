@@ -52,9 +52,12 @@ is as follows.
   +1.1 ps functional, +3.9 ps shift; setup +11.6 ps), the B0 netlist is
   proved equal to A0's, and the frozen check (trees, pins, outline and
   upper grid kept) and the four change goals pass in a run of their own.
-  Its whole sign-off has not been run: it needs about 25 GB beside the A0
-  top's run and 3.5 h after it, and its levels check would read the B0
-  lane's OPEN report.
+  Its whole sign-off passed 27 checks, the electrical check reading the
+  same worst pin at 109.873 ps and slack passing at all 42 corners and
+  modes, and recorded its figures, but its report was lost with its
+  machine before the routing, levels, goals and record checks were read,
+  so it has no verdict on record. Its levels check reads the B0 lane's
+  OPEN report, so it cannot give PASS before that row is closed.
 
 Flat timing of both A0 levels passes both modes at both corners without
 an allowance, and in run 44 the lanes' registers are clocked within 5.5 ps
@@ -76,14 +79,16 @@ a7e449a, with run 35's lane). Flat timing and the target checks
 (`make flat-timing`, `make targets`) ran on those two builds. B0 figures
 come from the B0 rounds' own reports on OpenRCX's extraction, which the
 sign-off also uses, from the B0 lane's sign-off and from the B0 top's
-frozen and goals checks. Run numbers refer to
+whole sign-off on run 44's B0 round, whose figures were recorded in
+[runs/signoff.csv](runs/signoff.csv) but whose report was lost before its
+last four checks were read ([runs/eco_b0.rst](runs/eco_b0.rst), section 9). Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
 |---|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.4 ps (round); flat +11.6 ps | met |
-| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (round); flat +1.1 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.9 ps, no pin over 110 ps (round) | A0 met; B0 met in the round, its sign-off not run |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.2 ps (sign-off, recorded); flat +11.6 ps | met |
+| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (sign-off, recorded); flat +1.1 ps | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check) | met |
 | Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 2 pins, worst 113.9 ps (sign-off and OpenRCX, run 44) | | open |
 | Level balance | lanes' registers within about 10 ps of the top's | -5.5 to +1.9 ps at SS, -0.1 to +4.3 ps at FF (run 44) | unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
@@ -103,7 +108,7 @@ frozen and goals checks. Run numbers refer to
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
 | B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF PASS (run 44) | lane SIGNOFF OPEN (frozen and goals, tool rows); top not run (frozen and change goals pass alone) | open |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF PASS (run 44) | lane SIGNOFF OPEN (frozen and goals, tool rows); top 27 checks passed, no verdict on record (report lost) | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -113,8 +118,8 @@ typical-corner Liberty only, are estimates.
 - The first stepping's slew round at the top (`flow/slew.tcl`) repairs on
   an OpenRCX extraction that gives the cut layers no resistance, where the
   sign-off's extraction and the B0 round's give them the platform's
-  values. On run 44 it read the worst load 4.6 ps under the sign-off
-  (109.3 against 113.9 ps). Run 48 corrected it and ended with a worse
+  values. On run 44's final wires it read the worst load 4.6 ps under
+  the sign-off (109.3 against 113.9 ps). Run 48 corrected it and ended with a worse
   pin (117.3 ps), so the flow keeps run 44's extraction
   ([runs/top_transition.rst](runs/top_transition.rst), section 11).
 - Rerouting a crossing net in the channels between the north lanes puts it
