@@ -68,8 +68,8 @@ stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
 113.9 ps, run 44). Those two are the one target of the project's own that
 A0 still misses. Every open item stands in
 [signoff/pending](signoff/pending) with its figure and cause. CI passed
-all 17 steps at commit d7e7c10 from a clean clone with an empty HOME, in
-726 s.
+all 17 steps at commit 3451aad from a clean clone with an empty HOME, in
+581 s.
 
 ## Targets and results
 
@@ -158,13 +158,15 @@ which installs the Python packages and the `zstd` command, then runs
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit d7e7c10 it passed all 17
-steps from a clean clone with an empty HOME in 726 s.
+floorplan and scan target checks. At commit 3451aad it passed all 17
+steps from a clean clone with an empty HOME in 581 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
   changed. From an empty build folder it took 24 minutes on 8 cores and
-  gave run 35's lane and run 44's top byte for byte.
+  gave run 35's lane and run 44's top byte for byte; in a clean clone of
+  commit 3451aad on a newer machine, with CI beside it, it took 12
+  minutes.
 - `make b0` builds the second stepping (B0) of both levels from the A0
   layouts by the ECO scripts in `eco/` (19 minutes after `make layout`;
   the B0 top came out as in the records).
