@@ -442,6 +442,28 @@ stops on a layout that equals its start. Its figures: setup +24.34 ps
 0.746%, power 68.24 mW, 62,398 placed cells, no router violation and no
 DRC violation.
 
+The same run was made again on 22 December 2026, on a new machine, with
+signoff 1.6d at four checks at once, on a lane rebuilt from an empty
+build folder (``make layout-lane``, then ``make b0-lane``), in 26
+minutes::
+
+   OPEN  frozen       0 of 1 items passed, 19 s
+           error run: frozen.start is the final layout itself [open: tool: ...]
+   OPEN  goals        3 of 7 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+   SIGNOFF OPEN zfa_lane_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+with the same figures (setup +24.34 ps, hold +11.685 ps, power
+68.237 mW). ``make b0-check-lane`` and ``make equiv-b0-lane`` ran on that
+build::
+
+   PASS  largest move: 0.000 um (none), limit 10 um
+   PASS  changed share: 0 of 62408 cells (0.00%; 0 added, 0 resized, 0 moved, 0 removed), limit 5%
+   PASS  macros: 10 in A0, 0 differ
+   PASS  grid shapes: special nets equal (d7a4ad9b2062 against d7a4ad9b2062)
+   PASS  worst transition: 98.2 ps at _63704_/B, limit 110 ps
+   zfa_lane B0: EQUIVALENT (exit 0)
+
 9. Top B0 whole sign-off, run without its end
 =============================================
 
