@@ -123,5 +123,6 @@ then with cut resistance in the round's extraction, are recorded in
 ``top_transition.rst`` too; neither was kept. Run 49, repeater rows in
 the channels, stopped in its slew round and is recorded there as well; its
 row gives the post-route repair's figures and the detailed router's first
-count. The other records are ``first_synthesis.rst``,
+count. ``clean_signoff.rst`` records the sign-off of runs 35 and 44
+from a clean checkout. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

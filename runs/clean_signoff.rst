@@ -1,0 +1,74 @@
+.. ======================================================================
+.. clean_signoff.rst
+.. Sign-off of both steppings from a clean checkout
+.. ======================================================================
+
+===========================================
+Sign-off from a clean checkout
+===========================================
+
+``make signoff`` is ``make signoff-a0`` followed by ``make signoff-b0``
+(after the layouts and the B0 rounds that both need). The two were run
+one after the other in one clean clone of commit 3451aad, with an empty
+build folder, on a machine of 15 cores and 47 GB, with ``signoff`` 1.6d
+at eight checks at once. Commits after 3451aad change records and
+documents only: no file that the flow, the ECO or the sign-off reads.
+
+1. First stepping: ``make signoff-a0``
+======================================
+
+It started at 16:34 on 22 December 2026, rebuilt both levels from
+synthesis to GDS and views (12 minutes, with CI beside it), signed off
+the lane and then the top, and ran the flat timing and the target checks.
+It ended with exit 0 after 2 h 18 min, with a peak of 29.5 GB in one
+process (``/usr/bin/time -v``).
+
+The lane, in 16 minutes::
+
+   PASS  drc          3 of 3 items passed, 818 s
+   PASS  ir           2 of 2 items passed, 879 s
+   PASS  mutants      2 of 2 items passed, 927 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS zfa_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top, against that lane's report and views, in 1 h 44 min::
+
+   PASS  electrical   13 of 13 items passed, 2763 s
+   PASS  slack        42 of 42 items passed, 2768 s
+   PASS  lvs          7 of 7 items passed, 3184 s
+   PASS  drc          3 of 3 items passed, 4615 s
+   PASS  ir           2 of 2 items passed, 5343 s
+   PASS  routing      6 of 6 items passed, 6250 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS zfa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures are those recorded for run 44 in ``runs/signoff.csv``: setup
++16.158 ps at SS, hold +13.362 ps at FF, power 446.98 mW, wire length
+1.5569 m. The static drop reads 1.47% on VDD (10.3 mV) and 1.50% on VSS
+(10.5 mV), and the worst data pin at SS is run 44's::
+
+   Pin                                        Limit        Slew       Slack
+   rebuffer10687/A                         0.160000    0.113865    0.046135 (MET)
+
+That pin is under the first stepping's 160 ps and over the second
+stepping's 110 ps, the project's own target that the first stepping still
+misses (``signoff/pending``, row ``top-transition-r7``).
+
+Flat timing and the target checks passed::
+
+   PASS  flat setup func slow: WNS +11.6 ps, TNS 0.0 ps
+   PASS  flat hold func fast: WNS +6.1 ps, TNS 0.0 ps
+   PASS  flat setup shift slow: WNS +486.2 ps, TNS 0.0 ps
+   PASS  flat hold shift fast: WNS +8.9 ps, TNS 0.0 ps
+   PASS  level skew slow: ... worst -5.5 ps at g_lane[4].u_lane, limit 10 ps
+   PASS  level skew fast: ... worst +4.3 ps at g_lane[1].u_lane, limit 10 ps
+
+with the SLVT shares, hold cell areas, lane utilization, channels,
+outlines and lane clock pins (fourteen target lines in all).
+
+A second build of the same commit from another empty build folder on the
+same machine gave the same files (MD5 of the top's DEF, netlist, SPEF
+and GDS, and of the lane's DEF and netlist, equal between the two).

@@ -22,21 +22,21 @@ level of both steppings gives SIGNOFF PASS in one `make signoff` from a
 clean checkout, and that run has not been made. The state of each level
 is as follows.
 
-- **Lane, first stepping (A0)**: SIGNOFF PASS. `make signoff` from an
-  empty build folder at commit e220826 rebuilt the lane (run 35, the same
-  DEF, netlist, views and GDS as run 22 and as this commit's flow) and
-  signed it off whole with 28 checks passed, its figures recorded in
-  [runs/signoff.csv](runs/signoff.csv).
-- **Top, first stepping (A0)**: SIGNOFF PASS. The whole sign-off of run
-  44, the build of commit a7e449a with run 35's lane, passed all 29 checks, among
-  them equivalence to the RTL, gate simulation, LVS, DRC (no judged rule
-  broken), routing, crossings, the power grid, static IR drop (1.47% on
-  VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
+- **First stepping (A0), both levels**: SIGNOFF PASS from a clean
+  checkout. `make signoff-a0` in a clean clone of commit 3451aad with an
+  empty build folder rebuilt both levels to GDS, gave SIGNOFF PASS on the
+  lane (29 checks) and on the top (30 checks, the levels check reading
+  that lane's report), and passed flat timing in both modes at both
+  corners and the fourteen target checks, with exit 0 in 2 h 18 min
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst)). The top's checks
+  include equivalence to the RTL, gate simulation, LVS, DRC (no judged
+  rule broken), routing, crossings, the power grid, static IR drop (1.47%
+  on VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
   113.9 ps against 160 ps) and slack in both modes at every corner (setup
-  +16.2 ps at SS, hold +13.4 ps at FF), and the levels check on the
-  A0 lane's run. Its figures are recorded in
-  [runs/signoff.csv](runs/signoff.csv). `make layout-top` from an empty
-  build folder rebuilds run 44 byte for byte.
+  +16.2 ps at SS, hold +13.4 ps at FF). The lane is run 35's build and the
+  top run 44's, with the figures recorded for them in
+  [runs/signoff.csv](runs/signoff.csv); a second build from another empty
+  folder gave the same files.
 - **Lane, second stepping (B0)**: the B0 round found nothing to repair
   (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
   left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
@@ -73,15 +73,16 @@ all 17 steps at commit 3451aad from a clean clone with an empty HOME, in
 
 ## Targets and results
 
-Lane A0 figures come from its whole sign-off of run 35 (commit e220826)
-and top A0 figures from the top's whole sign-off of run 44 (commit
-a7e449a, with run 35's lane). Flat timing and the target checks
-(`make flat-timing`, `make targets`) ran on those two builds. B0 figures
+A0 figures come from `make signoff-a0` in a clean clone of commit
+3451aad, which rebuilt run 35's lane and run 44's top and signed both off
+whole, then ran flat timing and the target checks (`make flat-timing`,
+`make targets`) on them ([runs/clean_signoff.rst](runs/clean_signoff.rst)). B0 figures
 come from the B0 rounds' own reports on OpenRCX's extraction, which the
 sign-off also uses, from the B0 lane's sign-off and from the B0 top's
 whole sign-off on run 44's B0 round, whose figures were recorded in
 [runs/signoff.csv](runs/signoff.csv) but whose report was lost before its
-last four checks were read ([runs/eco_b0.rst](runs/eco_b0.rst), section 9). Run numbers refer to
+last four checks were read ([runs/eco_b0.rst](runs/eco_b0.rst),
+section 9). Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
@@ -108,7 +109,7 @@ last four checks were read ([runs/eco_b0.rst](runs/eco_b0.rst), section 9). Run 
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
 | B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS; top SIGNOFF PASS (run 44) | lane SIGNOFF OPEN (frozen and goals, tool rows); top 27 checks passed, no verdict on record (report lost) | open |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff-a0` from a clean clone of 3451aad | lane SIGNOFF OPEN (frozen and goals, tool rows); top 27 checks passed, no verdict on record (report lost) | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -178,7 +179,9 @@ steps from a clean clone with an empty HOME in 581 s.
   top's whole sign-off alone took 3.5 h on 8 cores (run 39), 3.8 h with
   other runs beside it (run 44), and needs
   about 25 GB, so two of them cannot run side by side on a 47 GB machine,
-  and by these figures a whole `make signoff` would take about 10 h.
+  and by these figures a whole `make signoff` would take about 10 h. On a
+  newer 15-core machine `make signoff-a0` took 2 h 18 min from a clean
+  clone and a peak of 29.5 GB.
 - `make handoff` gathers each stepping's GDS, LEF, Liberty at three
   corners, netlists, SPEF and constraints in `build/handoff`; after the
   two builds above it wrote both steppings' views in 4 minutes.
@@ -193,9 +196,10 @@ equivalence, and the steps that each one runs, are listed in
 
 No release has been made. Release 1.0 needs SIGNOFF PASS on all four
 configurations in one `make signoff` from a clean checkout. Today the
-first stepping's two levels each pass on their own runs, the second
-stepping's top has not been signed off, and the second stepping's lane
-stops on the sign-off tool's frozen and goals checks.
+first stepping's two levels pass together in one `make signoff-a0` from a
+clean checkout, the second stepping's lane stops on the sign-off tool's
+frozen and goals checks, and so the second stepping's top, whose levels
+check reads that lane's report, cannot pass either.
 
 ## Documents
 
