@@ -72,3 +72,26 @@ outlines and lane clock pins (fourteen target lines in all).
 A second build of the same commit from another empty build folder on the
 same machine gave the same files (MD5 of the top's DEF, netlist, SPEF
 and GDS, and of the lane's DEF and netlist, equal between the two).
+
+2. Second stepping: ``make signoff-b0``
+=======================================
+
+It started at 18:47 in the same clone, after ``make signoff-a0``. The
+B0 rounds rebuilt both B0 levels from the A0 layouts as recorded in
+``runs/eco_b0.rst`` (the lane unchanged, the top with one driver
+resized). The lane's B0 sign-off, in 14 minutes::
+
+   OPEN  frozen       0 of 1 items passed, 11 s
+   PASS  drc          3 of 3 items passed, 707 s
+   PASS  ir           2 of 2 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 821 s
+   OPEN  goals        3 of 7 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN zfa_lane_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+
+The two open checks stop on a layout that equals its start, as in
+``runs/eco_b0.rst``, section 8 (rows ``zfa_lane_b0:frozen`` and
+``zfa_lane_b0:goals`` of ``signoff/pending``).
+
+The top's B0 sign-off started at 19:08; its result is not recorded at
+this commit.
