@@ -41,11 +41,10 @@ second stepping's ECO runs.
    B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 28 checks passed under the
                      the layout is that of A0                         B0 limits; frozen and goals stop on a
                                                                       layout equal to its start
-   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      No verdict on record: 27 checks passed,
-                     move                                             among them electrical (worst data pin
-                                                                      109.873 ps against 110 ps); the report
-                                                                      was lost before routing, levels, goals
-                                                                      and record were read
+   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      SIGNOFF OPEN on levels alone, which reads
+                     move                                             the B0 lane's report; 30 checks passed,
+                                                                      among them electrical (worst data pin
+                                                                      109.873 ps against 110 ps)
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0

@@ -93,5 +93,35 @@ The two open checks stop on a layout that equals its start, as in
 ``runs/eco_b0.rst``, section 8 (rows ``zfa_lane_b0:frozen`` and
 ``zfa_lane_b0:goals`` of ``signoff/pending``).
 
-The top's B0 sign-off started at 19:08; its result is not recorded at
-this commit.
+The top's B0 sign-off, against that lane's report and views, in 1 h
+39 min::
+
+   PASS  frozen       8 of 8 items passed, 406 s
+   PASS  electrical   13 of 13 items passed, 3429 s
+   PASS  slack        42 of 42 items passed, 3434 s
+   PASS  drc          3 of 3 items passed, 4094 s
+   PASS  ir           2 of 2 items passed, 4536 s
+   PASS  routing      6 of 6 items passed, 5929 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail zfa_lane: build/signoff/zfa_lane_b0/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF OPEN zfa_top_b0 (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+
+The one open check reads the B0 lane's OPEN report. The worst data pin
+at SS::
+
+   Pin                                        Limit        Slew       Slack
+   rebuffer50799/A                         0.110000    0.109873    0.000127 (MET)
+
+with setup +16.152 ps at SS, hold +8.365 ps at FF with 10 ps of
+uncertainty and static drop 1.47% (VDD) and 1.50% (VSS), the figures
+recorded in ``runs/signoff.csv``. Flat timing of both B0 levels passed
+all eight checks (hold +1.1 ps functional and +3.9 ps shift at FF, setup
++11.6 ps at SS), the B0 change limits passed at both levels (lane 0 of
+62,408 cells changed; top 1 of 82,811 resized, no move, worst transition
+109.9 ps), the bad input failed all five limits, and both B0 netlists
+were proved equal to A0's. ``make signoff-b0`` ended with exit 0 after
+2 h 13 min, with a peak of 30.7 GB in one process, although two of its
+sign-off runs are OPEN: the target treats a run as failed only on a
+non-zero exit, and ``signoff`` exits 0 on OPEN.

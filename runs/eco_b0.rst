@@ -509,7 +509,6 @@ at 109.9 ps. Its output was not kept.
 - The lane's B0 sign-off is OPEN on its frozen and goals checks, which
   cannot pass an unchanged level (``signoff/pending``); its 28 other
   checks pass (section 8).
-- The top's whole B0 sign-off has no recorded verdict: its report was
-  lost before its routing, levels, goals and record checks were read
-  (section 9). It needs about 4 h and 25 to 33 GB, and cannot run beside
-  the A0 top's whole run on a 47 GB machine.
+- The top's whole B0 sign-off of section 9 has no recorded verdict; the
+  clean-clone run of ``runs/clean_signoff.rst`` (section 2) gave SIGNOFF
+  OPEN on the levels check alone, with 30 checks passed.

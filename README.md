@@ -19,7 +19,9 @@ channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
-clean checkout, and that run has not been made. The state of each level
+clean checkout. Its two halves, `make signoff-a0` and `make signoff-b0`,
+ran one after the other in one clean clone of commit 3451aad: the first
+stepping passed at both levels and the second stepping is OPEN. The state of each level
 is as follows.
 
 - **First stepping (A0), both levels**: SIGNOFF PASS from a clean
@@ -44,20 +46,16 @@ is as follows.
   28 checks pass under the B0 limits, and the frozen and goals checks
   stop because the layout equals its start, which is listed as a fault
   of the sign-off tool in [signoff/pending](signoff/pending).
-- **Top, second stepping (B0)**: the B0 round on run 44 resized one
-  driver and leaves no data pin over 110 ps on OpenRCX's extraction, which
-  the sign-off also uses (worst 109.9 ps, 0.1 ps under the limit; A0
-  113.9 ps with 2 pins over), with hold +8.4 ps at 10 ps of uncertainty.
-  Flat timing of both B0 levels passes both modes at both corners (hold
-  +1.1 ps functional, +3.9 ps shift; setup +11.6 ps), the B0 netlist is
-  proved equal to A0's, and the frozen check (trees, pins, outline and
-  upper grid kept) and the four change goals pass in a run of their own.
-  Its whole sign-off passed 27 checks, the electrical check reading the
-  same worst pin at 109.873 ps and slack passing at all 42 corners and
-  modes, and recorded its figures, but its report was lost with its
-  machine before the routing, levels, goals and record checks were read,
-  so it has no verdict on record. Its levels check reads the B0 lane's
-  OPEN report, so it cannot give PASS before that row is closed.
+- **Top, second stepping (B0)**: SIGNOFF OPEN on the levels check alone.
+  The B0 round on run 44 resized one driver. In `make signoff-b0` from a
+  clean clone of 3451aad its whole sign-off passed 30 checks, among them
+  frozen (trees, pins, outline and upper grid kept), the change goals,
+  electrical (worst data pin 109.873 ps against 110 ps; A0 113.9 ps with
+  2 pins over) and slack at all corners (hold +8.4 ps at 10 ps of
+  uncertainty), and its levels check stops on the B0 lane's OPEN report.
+  Flat timing of both B0 levels, the B0 change limits and the B0-to-A0
+  proofs passed in the same run
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 2).
 
 Flat timing of both A0 levels passes both modes at both corners without
 an allowance, and in run 44 the lanes' registers are clocked within 5.5 ps
@@ -79,17 +77,15 @@ whole, then ran flat timing and the target checks (`make flat-timing`,
 `make targets`) on them ([runs/clean_signoff.rst](runs/clean_signoff.rst)). B0 figures
 come from the B0 rounds' own reports on OpenRCX's extraction, which the
 sign-off also uses, from the B0 lane's sign-off and from the B0 top's
-whole sign-off on run 44's B0 round, whose figures were recorded in
-[runs/signoff.csv](runs/signoff.csv) but whose report was lost before its
-last four checks were read ([runs/eco_b0.rst](runs/eco_b0.rst),
-section 9). Run numbers refer to
+whole sign-off in `make signoff-b0` from a clean clone of 3451aad
+([runs/clean_signoff.rst](runs/clean_signoff.rst), section 2). Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
 |---|---|---|---|---|
 | Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.2 ps (sign-off, recorded); flat +11.6 ps | met |
 | Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (sign-off, recorded); flat +1.1 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check) | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check, clean clone of 3451aad) | met |
 | Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 2 pins, worst 113.9 ps (sign-off and OpenRCX, run 44) | | open |
 | Level balance | lanes' registers within about 10 ps of the top's | -5.5 to +1.9 ps at SS, -0.1 to +4.3 ps at FF (run 44) | unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
@@ -109,12 +105,18 @@ section 9). Run numbers refer to
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
 | B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff-a0` from a clean clone of 3451aad | lane SIGNOFF OPEN (frozen and goals, tool rows); top 27 checks passed, no verdict on record (report lost) | open |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff-a0` from a clean clone of 3451aad | lane SIGNOFF OPEN (frozen and goals, tool rows); top SIGNOFF OPEN (levels, reading the lane's report; 30 checks passed), in one `make signoff-b0` from a clean clone of 3451aad | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
 
 ## Known weaknesses
+
+- `make signoff`, `make signoff-a0` and `make signoff-b0` fail only on a
+  non-zero exit of `signoff`, which exits 0 on SIGNOFF OPEN: in the
+  clean-clone run `make signoff-b0` ended with exit 0 on two OPEN levels.
+  Read the verdict lines, not the exit status, until the targets test
+  them.
 
 - The first stepping's slew round at the top (`flow/slew.tcl`) repairs on
   an OpenRCX extraction that gives the cut layers no resistance, where the
