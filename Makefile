@@ -326,7 +326,21 @@ signoff/zfa_top.bumps.toml: $(BUILD)/zfa_top/6_final.def flow/bumps.py
 # whole runs were measured at eight checks at once (about 4 h and 25 GB each).
 SIGNOFF_FLAGS ?= -j 8
 
-.PHONY: signoff signoff-a0 signoff-b0
+# signoff exits 0 on SIGNOFF OPEN as well, so a level counts as passed only on
+# exit 0 and a last line that reads SIGNOFF PASS. Each run's output goes to its
+# own log, whose last line is shown. $(1) configuration, $(2) log name.
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+signoff_verdict = tail -n 1 $(1) | grep -Eq '^SIGNOFF PASS( |$$)'
+
+signoff_level = ( mkdir -p $(SIGNOFF_LOGS); \
+	echo "signoff: $(1), output in $(SIGNOFF_LOGS)/$(2).log"; \
+	$(SIGNOFF) run $(1) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(2).log 2>&1; run=$$?; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(2).log; \
+	if [ $$run -ne 0 ]; then echo "signoff: $(2) exited with $$run"; exit 1; fi; \
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/$(2).log) || { echo "signoff: $(2) is not SIGNOFF PASS"; exit 1; } )
+
+.PHONY: signoff signoff-a0 signoff-b0 signoff-verdict-bad
 
 signoff: layout-top b0 signoff/zfa_top.bumps.toml
 	@status=0; \
@@ -336,8 +350,8 @@ signoff: layout-top b0 signoff/zfa_top.bumps.toml
 
 signoff-a0: layout-top signoff/zfa_top.bumps.toml
 	@status=0; \
-	$(SIGNOFF) run signoff/zfa_lane.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/zfa_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_level,signoff/zfa_lane.toml,zfa_lane) || status=1; \
+	$(call signoff_level,signoff/zfa_top.toml,zfa_top) || status=1; \
 	$(MAKE) --no-print-directory -k flat-timing targets || status=1; \
 	exit $$status
 
@@ -345,11 +359,20 @@ signoff-a0: layout-top signoff/zfa_top.bumps.toml
 # netlists are proved equal to A0's.
 signoff-b0: b0 signoff/zfa_top.bumps.toml
 	@status=0; \
-	$(SIGNOFF) run signoff/zfa_lane_b0.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/zfa_top_b0.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(call signoff_level,signoff/zfa_lane_b0.toml,zfa_lane_b0) || status=1; \
+	$(call signoff_level,signoff/zfa_top_b0.toml,zfa_top_b0) || status=1; \
 	$(MAKE) --no-print-directory -k b0-flat-timing b0-check-lane b0-check-top b0-check-bad \
 	    equiv-b0-lane equiv-b0-top || status=1; \
 	exit $$status
+
+# The verdict test on logs of known outcome: a PASS line passes; an OPEN line, a
+# PASS line followed by other output, and an empty log fail.
+signoff-verdict-bad:
+	@$(call signoff_verdict,checks/bad/signoff_pass.log) || { echo "verdict refused a PASS line"; exit 1; }; \
+	for log in checks/bad/signoff_open.log checks/bad/signoff_pass_then_error.log /dev/null; do \
+	    if $(call signoff_verdict,$$log); then echo "verdict passed $$log"; exit 1; fi; \
+	done; \
+	echo "signoff verdict: PASS accepted, OPEN, trailing output and an empty log refused"
 
 # ----------------------------------------------------------------------
 # Equivalence and continuous integration
@@ -420,7 +443,7 @@ ci:
 
 # Project and model
 ci-lock:
-	$(call ci_step,lock,$(SIGNOFF) lock)
+	$(call ci_step,lock,$(SIGNOFF) lock && $(MAKE) --no-print-directory signoff-verdict-bad)
 
 ci-model:
 	$(call ci_step,model,python3 -m pytest -q tests/model eco/test_b0_round.py && python3 tests/cases/gen_cases.py --check)

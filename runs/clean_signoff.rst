@@ -124,4 +124,6 @@ all eight checks (hold +1.1 ps functional and +3.9 ps shift at FF, setup
 were proved equal to A0's. ``make signoff-b0`` ended with exit 0 after
 2 h 13 min, with a peak of 30.7 GB in one process, although two of its
 sign-off runs are OPEN: the target treats a run as failed only on a
-non-zero exit, and ``signoff`` exits 0 on OPEN.
+non-zero exit, and ``signoff`` exits 0 on OPEN. The targets now count a
+level as passed only on exit 0 and a last line of SIGNOFF PASS
+(``make signoff-verdict-bad`` shows the test refusing an OPEN line).

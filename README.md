@@ -112,12 +112,6 @@ typical-corner Liberty only, are estimates.
 
 ## Known weaknesses
 
-- `make signoff`, `make signoff-a0` and `make signoff-b0` fail only on a
-  non-zero exit of `signoff`, which exits 0 on SIGNOFF OPEN: in the
-  clean-clone run `make signoff-b0` ended with exit 0 on two OPEN levels.
-  Read the verdict lines, not the exit status, until the targets test
-  them.
-
 - The first stepping's slew round at the top (`flow/slew.tcl`) repairs on
   an OpenRCX extraction that gives the cut layers no resistance, where the
   sign-off's extraction and the B0 round's give them the platform's
@@ -157,7 +151,8 @@ The tests of every landing run with
     .ci/run
 
 which installs the Python packages and the `zstd` command, then runs
-`make ci`: the lock comparison, the model tests, the bench with coverage,
+`make ci`: the lock comparison with the test of the sign-off verdict
+on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
@@ -177,7 +172,11 @@ steps from a clean clone with an empty HOME in 581 s.
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
   stepping, the B0 change limits and the proofs of each B0 netlist against
-  A0's. `make signoff-a0` and `make signoff-b0` take one stepping. The
+  A0's. Each level's output goes to `build/signoff-logs`, and a level
+  counts as passed only on exit 0 and a last line of SIGNOFF PASS, since
+  `signoff` exits 0 on SIGNOFF OPEN too; every step runs, and the target
+  fails if any level or check did. `make signoff-a0` and `make signoff-b0`
+  take one stepping. The
   top's whole sign-off alone took 3.5 h on 8 cores (run 39), 3.8 h with
   other runs beside it (run 44), and needs
   about 25 GB, so two of them cannot run side by side on a 47 GB machine,
