@@ -21,6 +21,11 @@ B0_HOLD_OPTIONS := $(HOLD_MISSED_ONLY)
 # registers refuse golden_x: dont_care, which a netlist golden does not need.
 B0_EQ_WALL := 1800
 
+B0_TOOL_SETTINGS := tools/b0.mk
+
+# The rules need the level's design and the B0 build folder, which are set after
+# this file is read, so eco/eco.mk evaluates them where it reads its own.
+define B0_EQUIV_RULES
 .PHONY: equiv-b0-lane equiv-b0-top equiv-b0
 
 equiv-b0-lane:
@@ -72,3 +77,4 @@ equiv-b0: $(B0_EQ)/lib/.done $(B0_EQ)/a0/$(DESIGN).v $(B0_EQ)/b0/$(DESIGN).v $(B
 	exit $$status
 
 endif
+endef

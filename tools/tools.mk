@@ -33,3 +33,6 @@ HOLD_MISSED_ONLY  = -hold_missed_only
 
 # Equivalence
 include tools/eqcheck.mk
+
+# Second stepping
+include tools/b0.mk
