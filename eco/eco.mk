@@ -30,7 +30,7 @@ B0_WIDE_SPACING = *3
 B0_WIDE_LAYERS ?= M4:$(MAX_ROUTING_LAYER)
 B0_ROUNDS       = 2
 
-include tools/b0.mk
+$(eval $(value B0_EQUIV_RULES))
 
 .PHONY: b0 b0-lane b0-top b0-level b0-views b0-check-lane b0-check-top b0-check-bad b0-flat-timing b0-port-hold
 
@@ -66,7 +66,7 @@ b0-views: $(B0_VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(B0_VIEWS)
 # never starts an A0 stage; make rebuilds A0 by its own targets.
 $(B0_RESULTS)/a0.sig: FORCE
 	$(call signature,$(addprefix $(B0_A0)/,6_final.odb 6_final.def 6_final.v 6_final.spef) \
-	    $(B0_ROUND) $(B0_SDC) eco/eco.mk tools/b0.mk $(BLOCK_VIEWS))
+	    $(B0_ROUND) $(B0_SDC) eco/eco.mk $(B0_TOOL_SETTINGS) $(BLOCK_VIEWS))
 
 $(B0_RESULTS)/6_final.odb: $(B0_RESULTS)/a0.sig
 	@mkdir -p $(B0_RESULTS)/logs
