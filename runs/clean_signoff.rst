@@ -8,11 +8,13 @@ Sign-off from a clean checkout
 ===========================================
 
 ``make signoff`` is ``make signoff-a0`` followed by ``make signoff-b0``
-(after the layouts and the B0 rounds that both need). The two were run
-one after the other in one clean clone of commit 3451aad, with an empty
-build folder, on a machine of 15 cores and 47 GB, with ``signoff`` 1.6d
-at eight checks at once. Commits after 3451aad change records and
-documents only: no file that the flow, the ECO or the sign-off reads.
+(after the layouts and the B0 rounds that both need). Sections 1 and 2
+record the two halves, run one after the other in one clean clone of
+commit 3451aad. Section 3 records one whole ``make signoff`` in a clean
+clone of commit c5f7a5a, the first in which the targets judge each
+level's verdict line. Every run was made with an empty build folder, on
+a machine of 15 cores and 47 GB, with ``signoff`` 1.6d at eight checks
+at once.
 
 1. First stepping: ``make signoff-a0``
 ======================================
@@ -127,3 +129,57 @@ sign-off runs are OPEN: the target treats a run as failed only on a
 non-zero exit, and ``signoff`` exits 0 on OPEN. The targets now count a
 level as passed only on exit 0 and a last line of SIGNOFF PASS
 (``make signoff-verdict-bad`` shows the test refusing an OPEN line).
+
+3. Both steppings in one ``make signoff``
+=========================================
+
+``make signoff`` ran in a clean clone of commit c5f7a5a from 21:24 on
+22 December 2026, with CI beside it for its first ten minutes. It
+rebuilt both A0 levels to GDS (10 minutes) and both B0 levels by the B0
+rounds (7 minutes), signed off the four levels in turn and ran the
+project's checks of each stepping. It ended after 4 h 29 min with a
+peak of 34.0 GB in one process (``/usr/bin/time -v``) and exit 2,
+because two levels are OPEN::
+
+   SIGNOFF PASS zfa_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS zfa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN zfa_lane_b0 (not signed off): 28 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+   signoff: zfa_lane_b0 is not SIGNOFF PASS
+   SIGNOFF OPEN zfa_top_b0 (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+   signoff: zfa_top_b0 is not SIGNOFF PASS
+   make: *** [Makefile:346: signoff] Error 1
+
+The runs took 13 minutes (lane), 1 h 39 min (top), 13 minutes (B0 lane)
+and 1 h 45 min (B0 top). Their figures equal those of sections 1 and 2
+and of ``runs/signoff.csv``:
+
+.. table:: Sign-off figures of the run at c5f7a5a
+
+   ============================== ==================== ====================
+   Figure                         A0 top               B0 top
+   ============================== ==================== ====================
+   Setup slack, SS                +16.158 ps           +16.152 ps
+   Hold slack, FF                 +13.362 ps (5 ps)    +8.365 ps (10 ps)
+   Worst data pin, SS             113.865 ps           109.873 ps
+   Static drop, worse rail        1.50%                1.50%
+   Cells added, resized, moved    (none frozen)        0, 1, 0
+   ============================== ==================== ====================
+
+The B0 lane's frozen and goals checks again stopped on a layout that
+equals its start (``frozen.start is the final layout itself``). Flat
+timing of A0 passed its four checks (setup +11.6 ps, hold +6.1 ps) and
+the fourteen target lines passed. Flat timing of B0 passed its eight
+checks (hold +1.1 ps functional and +3.9 ps shift at FF), the B0 change
+limits passed at both levels (top: 1 of 82,811 cells resized, no move,
+worst transition 109.9 ps), the bad input failed all five limits, and
+both B0 netlists were proved equal to A0's. ``make handoff`` in the same
+clone then wrote the GDS, LEF, Liberty at three corners, netlist, SPEF
+and constraints of both levels of both steppings in 68 s, with exit 0.
+
+Commits 346e48a and 9c7a51b then moved the B0 round's tool file behind
+``tools/tools.mk``. ``make b0`` with the new make files, from the same
+A0 layouts, gave B0 DEF, netlist, SPEF and GDS of both levels with the
+MD5 of this run's, and ``make equiv-b0-lane`` and ``make equiv-b0-top``
+proved them equal to A0's again. CI passed all 17 steps at 9c7a51b from
+a clean clone with an empty HOME in 556 s.
+

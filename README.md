@@ -19,18 +19,19 @@ channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
-clean checkout. Its two halves, `make signoff-a0` and `make signoff-b0`,
-ran one after the other in one clean clone of commit 3451aad: the first
-stepping passed at both levels and the second stepping is OPEN. The state of each level
-is as follows.
+clean checkout. One such run, in a clean clone of commit c5f7a5a, gave
+SIGNOFF PASS on both levels of the first stepping and SIGNOFF OPEN on
+both levels of the second, and ended with exit 2 after 4 h 29 min
+([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). The state
+of each level is as follows.
 
 - **First stepping (A0), both levels**: SIGNOFF PASS from a clean
-  checkout. `make signoff-a0` in a clean clone of commit 3451aad with an
+  checkout. `make signoff` in a clean clone of commit c5f7a5a with an
   empty build folder rebuilt both levels to GDS, gave SIGNOFF PASS on the
   lane (29 checks) and on the top (30 checks, the levels check reading
   that lane's report), and passed flat timing in both modes at both
-  corners and the fourteen target checks, with exit 0 in 2 h 18 min
-  ([runs/clean_signoff.rst](runs/clean_signoff.rst)). The top's checks
+  corners and the fourteen target checks. `make signoff-a0` alone had
+  done the same in a clean clone of 3451aad. The top's checks
   include equivalence to the RTL, gate simulation, LVS, DRC (no judged
   rule broken), routing, crossings, the power grid, static IR drop (1.47%
   on VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
@@ -47,15 +48,15 @@ is as follows.
   stop because the layout equals its start, which is listed as a fault
   of the sign-off tool in [signoff/pending](signoff/pending).
 - **Top, second stepping (B0)**: SIGNOFF OPEN on the levels check alone.
-  The B0 round on run 44 resized one driver. In `make signoff-b0` from a
-  clean clone of 3451aad its whole sign-off passed 30 checks, among them
+  The B0 round on run 44 resized one driver. In `make signoff` from a
+  clean clone of c5f7a5a its whole sign-off passed 30 checks, among them
   frozen (trees, pins, outline and upper grid kept), the change goals,
   electrical (worst data pin 109.873 ps against 110 ps; A0 113.9 ps with
   2 pins over) and slack at all corners (hold +8.4 ps at 10 ps of
   uncertainty), and its levels check stops on the B0 lane's OPEN report.
   Flat timing of both B0 levels, the B0 change limits and the B0-to-A0
   proofs passed in the same run
-  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 2).
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3).
 
 Flat timing of both A0 levels passes both modes at both corners without
 an allowance, and in run 44 the lanes' registers are clocked within 5.5 ps
@@ -66,26 +67,28 @@ stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
 113.9 ps, run 44). Those two are the one target of the project's own that
 A0 still misses. Every open item stands in
 [signoff/pending](signoff/pending) with its figure and cause. CI passed
-all 17 steps at commit 3451aad from a clean clone with an empty HOME, in
-581 s.
+all 17 steps at commit 9c7a51b from a clean clone with an empty HOME, in
+556 s.
 
 ## Targets and results
 
-A0 figures come from `make signoff-a0` in a clean clone of commit
-3451aad, which rebuilt run 35's lane and run 44's top and signed both off
-whole, then ran flat timing and the target checks (`make flat-timing`,
-`make targets`) on them ([runs/clean_signoff.rst](runs/clean_signoff.rst)). B0 figures
-come from the B0 rounds' own reports on OpenRCX's extraction, which the
-sign-off also uses, from the B0 lane's sign-off and from the B0 top's
-whole sign-off in `make signoff-b0` from a clean clone of 3451aad
-([runs/clean_signoff.rst](runs/clean_signoff.rst), section 2). Run numbers refer to
+Figures come from one `make signoff` in a clean clone of commit c5f7a5a
+([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). It
+rebuilt run 35's lane and run 44's top and signed both off whole, ran
+flat timing and the target checks (`make flat-timing`, `make targets`) on
+them, then built both B0 levels by the B0 rounds, signed them off whole
+and ran their flat timing, change limits and proofs. B0 figures that the
+sign-off does not give come from the B0 rounds' own reports on OpenRCX's
+extraction, which the sign-off also uses. Commits after c5f7a5a change
+make files, records and documents, and the B0 levels rebuilt by the
+changed make files are identical to the run's. Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
 |---|---|---|---|---|
 | Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.2 ps (sign-off, recorded); flat +11.6 ps | met |
 | Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (sign-off, recorded); flat +1.1 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check, clean clone of 3451aad) | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check, clean clone of c5f7a5a) | met |
 | Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 2 pins, worst 113.9 ps (sign-off and OpenRCX, run 44) | | open |
 | Level balance | lanes' registers within about 10 ps of the top's | -5.5 to +1.9 ps at SS, -0.1 to +4.3 ps at FF (run 44) | unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
@@ -105,7 +108,7 @@ whole sign-off in `make signoff-b0` from a clean clone of 3451aad
 | Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
 | B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff-a0` from a clean clone of 3451aad | lane SIGNOFF OPEN (frozen and goals, tool rows); top SIGNOFF OPEN (levels, reading the lane's report; 30 checks passed), in one `make signoff-b0` from a clean clone of 3451aad | open |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff` from a clean clone of c5f7a5a | lane SIGNOFF OPEN (frozen and goals, tool rows); top SIGNOFF OPEN (levels, reading the lane's report; 30 checks passed), in the same run | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -156,18 +159,18 @@ on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 3451aad it passed all 17
-steps from a clean clone with an empty HOME in 581 s.
+floorplan and scan target checks. At commit 9c7a51b it passed all 17
+steps from a clean clone with an empty HOME in 556 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
   changed. From an empty build folder it took 24 minutes on 8 cores and
   gave run 35's lane and run 44's top byte for byte; in a clean clone of
-  commit 3451aad on a newer machine, with CI beside it, it took 12
-  minutes.
+  commit c5f7a5a on a newer machine of 15 cores, with CI beside it, it
+  took 10 minutes.
 - `make b0` builds the second stepping (B0) of both levels from the A0
-  layouts by the ECO scripts in `eco/` (19 minutes after `make layout`;
-  the B0 top came out as in the records).
+  layouts by the ECO scripts in `eco/` (7 minutes after `make layout` on
+  the newer machine; the B0 top came out as in the records).
 - `make signoff` builds both steppings and signs off all four levels with
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
@@ -176,16 +179,14 @@ steps from a clean clone with an empty HOME in 581 s.
   counts as passed only on exit 0 and a last line of SIGNOFF PASS, since
   `signoff` exits 0 on SIGNOFF OPEN too; every step runs, and the target
   fails if any level or check did. `make signoff-a0` and `make signoff-b0`
-  take one stepping. The
-  top's whole sign-off alone took 3.5 h on 8 cores (run 39), 3.8 h with
-  other runs beside it (run 44), and needs
-  about 25 GB, so two of them cannot run side by side on a 47 GB machine,
-  and by these figures a whole `make signoff` would take about 10 h. On a
-  newer 15-core machine `make signoff-a0` took 2 h 18 min from a clean
-  clone and a peak of 29.5 GB.
+  take one stepping. On a 15-core machine with 47 GB a whole
+  `make signoff` from a clean clone took 4 h 29 min with a peak of
+  34.0 GB in one process, of which each top's sign-off took about 1 h
+  40 min, so two of them cannot run side by side there.
 - `make handoff` gathers each stepping's GDS, LEF, Liberty at three
-  corners, netlists, SPEF and constraints in `build/handoff`; after the
-  two builds above it wrote both steppings' views in 4 minutes.
+  corners, netlists, SPEF and constraints in `build/handoff`; after
+  `make signoff` in the clean clone of c5f7a5a it wrote both steppings'
+  views in 68 s.
 - `make pictures` draws the routed levels into `doc/images`.
 
 The machine's `signoff` command is the project's sign-off and must be
@@ -196,9 +197,9 @@ equivalence, and the steps that each one runs, are listed in
 ## Release
 
 No release has been made. Release 1.0 needs SIGNOFF PASS on all four
-configurations in one `make signoff` from a clean checkout. Today the
-first stepping's two levels pass together in one `make signoff-a0` from a
-clean checkout, the second stepping's lane stops on the sign-off tool's
+configurations in one `make signoff` from a clean checkout. In such a run
+at c5f7a5a the first stepping's two levels passed, the second stepping's
+lane stopped on the sign-off tool's
 frozen and goals checks, and so the second stepping's top, whose levels
 check reads that lane's report, cannot pass either.
 
