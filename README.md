@@ -67,8 +67,8 @@ stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
 113.9 ps, run 44). Those two are the one target of the project's own that
 A0 still misses. Every open item stands in
 [signoff/pending](signoff/pending) with its figure and cause. CI passed
-all 17 steps at commit 9c7a51b from a clean clone with an empty HOME, in
-556 s.
+all 17 steps at commit e6afea3 from a clean clone with an empty HOME, in
+555 s.
 
 ## Targets and results
 
@@ -159,8 +159,8 @@ on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 9c7a51b it passed all 17
-steps from a clean clone with an empty HOME in 556 s.
+floorplan and scan target checks. At commit e6afea3 it passed all 17
+steps from a clean clone with an empty HOME in 555 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
