@@ -338,11 +338,13 @@ depend on how the chip sets the cluster up: its scheduler's interleave,
 
 Both resets are asserted asynchronously and released through a
 synchronizer inside the block. Nearly every flip-flop has a synchronous
-reset, so each clock must run while its reset is low. ``rst_n`` must stay
-low for at least one ``clk`` cycle, and ``clk`` must run until the fourth
-edge after ``rst_n`` rises, when the core leaves reset. ``apb_presetn``
-must stay low for at least four ``apb_pclk`` cycles. The sequence after
-power-up is given below.
+reset, so each clock must run while its reset acts. ``rst_n`` must stay
+low for at least one ``clk`` cycle. ``clk`` must keep running until the
+core's reset has acted, on the third edge after ``rst_n`` falls, may then
+stop until ``rst_n`` rises, and must run from then until the fourth edge
+after the rise, when the core leaves reset. ``apb_presetn`` must stay low
+for at least four ``apb_pclk`` cycles. The sequence after power-up is
+given below.
 
 .. table:: Start-up sequence
 

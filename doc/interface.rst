@@ -17,7 +17,8 @@ enough to verify the design from.
 1. Clocks and resets
 ====================
 
-The design has two clocks. They have no phase relation.
+The design has two clocks. ``apb_pclk`` may run at any rate up to
+100 MHz, at any phase to ``clk``.
 
 .. table:: Clocks and resets of ``zfa_top``
 
@@ -26,7 +27,7 @@ The design has two clocks. They have no phase relation.
    =============== ====== ======================================================
    ``clk``         in     Core clock, 1.0 GHz
    ``rst_n``       in     Core reset, active low, asserted asynchronously
-   ``apb_pclk``    in     Register clock, 100 MHz
+   ``apb_pclk``    in     Register clock, up to 100 MHz
    ``apb_presetn`` in     Register reset, active low, asserted asynchronously
    =============== ====== ======================================================
 
@@ -52,16 +53,21 @@ falls and releases on the fourth ``clk`` edge after it rises. While
 * ``ID`` answers normally.
 
 The core answers every access to a core register. It serves the request
-on the third ``clk`` edge after the ``apb_pclk`` edge that samples the
-access phase. If the core's reset is asserted at that edge, from the third
-``clk`` edge after ``rst_n`` falls to the fourth after it rises, the access
-completes with ``apb_pslverr`` high and ``apb_prdata`` zero, and a write is
-discarded. Otherwise it completes normally. An access whose setup phase
+on the third ``clk`` edge after the first ``apb_pclk`` edge at which
+``apb_psel`` and ``apb_penable`` are both high. If the core's reset is
+asserted at that edge, from the third ``clk`` edge after ``rst_n`` falls
+to the fourth after it rises, the access completes with ``apb_pslverr``
+high and ``apb_prdata`` zero, and a write is discarded. Otherwise it completes normally. An access whose setup phase
 starts after ``rst_n`` has risen therefore completes normally.
 
-Should ``clk`` stop while ``rst_n`` is low, an access to a core register
-completes with ``apb_pslverr`` after nine wait states, and a further one at
-once, until the core answers again.
+``clk`` must run until the core's reset has acted, on the third ``clk``
+edge after ``rst_n`` falls, and may then stop until ``rst_n`` rises. While
+it is stopped, an access to a core register completes with
+``apb_pslverr`` after nine wait states, and each further one with
+``apb_pslverr`` after one wait state, until the core answers again. Before
+``clk`` has run at all after power-up, a core access completes with
+``apb_pslverr`` after one or after nine wait states, because the
+acknowledge has no reset.
 
 The first beat that the cluster offers after the reset ends is taken as the
 first beat of a new block, and must be a block descriptor.
@@ -112,7 +118,7 @@ synchronous to ``apb_pclk``. The number of lanes is the parameter
    Port              Dir    Width   Function
    ================= ====== ======= ===============================================
    ``patch_valid``   out    1       Report valid
-   ``patch_frame``   out    16      Frame number from the block descriptors
+   ``patch_frame``   out    16      ``frame`` field of the frame's last descriptor
    ``patch_size``    out    64      Frame content size in bytes
    ``patch_ready``   in     1       Report accepted when high with ``patch_valid``
    ================= ====== ======= ===============================================
@@ -171,7 +177,8 @@ kind. ``in_tlast`` is high on the block's last beat and low on every other.
 Kinds 5 to 7 are reserved. A beat of a reserved kind, or one for a lane
 number of ``LANES`` or above, is accepted and dropped, and sets
 ``ERROR.BEAT``. A beat whose kind breaks the order above is passed to its
-lane, which sets ``ERROR.ORDER`` and drops it.
+lane, which sets ``ERROR.ORDER`` and drops it. An out-of-order beat that
+carries ``in_tlast`` still ends its block.
 
 3.1 Block descriptor
 --------------------
@@ -247,7 +254,7 @@ Sequence ``j`` lies in beat ``j / 8``, bits ``64(j mod 8)+63 : 64(j mod 8)``.
 
 The cluster must keep the following rules. The design does not check them,
 and breaking one can give a frame that does not decode or a stalled
-ingress.
+ingress. Breaking rule 2 only slows the ingress.
 
 1. It chooses compressed or repeat-table literals for a block only where
    the literal section that results is smaller than the raw one, and never
@@ -337,8 +344,10 @@ zeros to the next byte.
 ----------------------
 
 After the beat that carries a frame's ``out_tlast`` has been accepted, the
-top queues a report of the frame number and the sum of the ``size`` fields
-of the frame's block descriptors. Reports leave in frame order.
+top queues a report of the ``frame`` field of the frame's last block
+descriptor and the sum of the ``size`` fields of the frame's block
+descriptors. Reports leave in frame order. A report stays on the patch
+port, unchanged, until it is taken.
 
 ``patch_valid`` falls for one cycle after each accepted report, because
 the queue drops a taken report on the next edge, so reports come at most
@@ -366,8 +375,8 @@ holds the next frame's last beat back (``out_tvalid`` low on that beat).
 6. Registers
 ============
 
-Registers are 32 bits wide at word addresses. An address that is not
-listed reads zero and completes with ``apb_pslverr``. Core registers are
+Registers are 32 bits wide at word addresses. Every access to an unlisted
+address completes with ``apb_pslverr``, and a read returns zero. Core registers are
 reached through a request and acknowledge handshake across the clock
 domains. With both clocks at their nominal rates an access to a core
 register has four wait states, and one to ``ID`` or to an unlisted
@@ -389,7 +398,9 @@ Every writable field lies in byte 0, so a write takes effect only with
 ``apb_pstrb[0]`` set. A write to a read-only register completes normally
 and changes nothing. ``CONFIG.WINDOW`` is read when a frame header is
 written, so a change applies from the next frame header. ``STATUS`` counts
-a frame one cycle after its ``out_tlast`` beat is accepted.
+a frame one cycle after its ``out_tlast`` beat is accepted. ``BLOCKS``
+counts a block when its last chunk passes the framer, before its bytes
+leave the egress.
 ``ERROR.OVERFLOW`` is set when a lane's coded literal or sequence section
 exceeds its region of the output memory. The block's bytes are then not
 valid, and its length is still kept.

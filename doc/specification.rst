@@ -12,8 +12,9 @@ Zstandard frames as RFC 8878 defines them. Six lanes (``LANES`` = 6) each
 code one 4 KB block at a time. The top feeds them, drains the coded blocks
 in the order in which they arrived and writes the frame around them. The
 design runs on one 1.0 GHz core clock in ASAP7, with an APB register port
-on a 100 MHz clock of its own. Its ports, beat formats and registers are
-defined in the interface specification and are not repeated here.
+on a clock of its own of up to 100 MHz. Its ports, beat formats and
+registers are defined in the interface specification and are not repeated
+here.
 
 1. Function and data flow
 =========================
@@ -212,7 +213,9 @@ region sets ``ERROR.OVERFLOW``, and the block keeps its length.
 --------------
 
 A block of L literals and S sequences takes max(L/4, S) + 64 cycles from
-the start of its coding to its last output memory write. The 64 cycles
+the start of its coding to its last output memory write. Coding starts
+once the block is loaded, the output memory is free and, for compressed
+and repeat-table literals, its code table is built. The 64 cycles
 cover the table swap, the prefetch, the packer flush and the section
 headers. Raw literals are copied at 32 bytes a cycle, so a block with a raw
 section takes max(L/32, S) + 64 cycles.
@@ -513,8 +516,10 @@ taken for the next.
 The aligner takes one piece of 1 to 64 bytes a cycle and packs the pieces
 into 64-byte beats. A frame's last beat may be partly filled, and the next
 frame starts in a new beat. The egress register slice at the pins holds
-the beat until ``out_tready``. Every piece from the framer (frame header,
-block header, checksum word) takes a cycle of its own at the aligner.
+the beat until ``out_tready``. The framer sends the frame header and the
+frame's first block header as one 17-byte piece, and every later block
+header and the checksum word as a piece of its own. Each piece takes a
+cycle of its own at the aligner.
 
 5.6 Content-size patch
 ----------------------
@@ -620,26 +625,31 @@ one, because ASAP7's scan flip-flop has none of the asynchronous kind.
 Each clock gate's enable is forced on during reset, so that the registers
 behind it see the reset.
 
-The core answers every register request, in reset too. It serves a
-request on the third ``clk`` edge after the ``apb_pclk`` edge that samples
-the access phase (two synchronizer stages and the serving edge). If the
-core's reset is asserted at that edge, which is the case from the third
-``clk`` edge after ``rst_n`` falls to the fourth edge after it rises, the
-answer carries ``apb_pslverr``, the read data are zero and a write is
-discarded. Otherwise the access completes normally. An access whose setup
-phase starts after ``rst_n`` has risen is sampled at least one
-``apb_pclk`` period, ten ``clk`` cycles, later, so it always completes
-normally.
+The core answers every register request, in reset too. It serves a request
+on the third ``clk`` edge after the first ``apb_pclk`` edge at which
+``apb_psel`` and ``apb_penable`` are both high (two synchronizer stages
+and the serving edge). If the core's reset is asserted at that edge, which
+is the case from the third ``clk`` edge after ``rst_n`` falls to the
+fourth edge after it rises, the answer carries ``apb_pslverr``, the read
+data are zero and a write is discarded. Otherwise the access completes
+normally. An access whose setup phase starts after ``rst_n`` has risen is
+sampled at least one ``apb_pclk`` period later, which is ten ``clk``
+cycles or more at any ``apb_pclk`` rate up to 100 MHz, so it always
+completes normally.
 
 The register port also sees the core reset through a two-stage
 synchronizer in the ``apb_pclk`` domain. It uses that copy only where no
-answer can come because ``clk`` has stopped in reset. An access that has
-waited eight ``apb_pclk`` cycles then completes with ``apb_pslverr``, and
-while such a request stays unanswered a new core access completes with
-``apb_pslverr`` at once. Once the core answers the old request, accesses
-proceed as usual. A ``rst_n`` pulse of any length that clears the
-synchronizer resets the whole core, provided ``clk`` runs until the
-fourth edge after the pulse.
+answer can come because ``clk`` has stopped in reset. ``clk`` must run
+until the core's reset has acted, on the third edge after ``rst_n`` falls,
+and may then stop until ``rst_n`` rises. An access that has waited eight
+``apb_pclk`` cycles then completes with ``apb_pslverr``, and while such a
+request stays unanswered each new core access completes with
+``apb_pslverr`` after one wait state. Once the core answers the old
+request, accesses proceed as usual. The acknowledge has no reset, so
+before ``clk`` has run at all after power-up a core access completes with
+``apb_pslverr`` after one or after nine wait states. A ``rst_n`` pulse of
+any length that clears the synchronizer resets the whole core, provided
+``clk`` runs until the fourth edge after the pulse.
 
 6.4 Register reset
 ------------------
