@@ -1032,6 +1032,115 @@ module zfa_tb;
     check_counters();
   endtask
 
+  // Pulses of rst_n across one edge, two edges and none, with traffic
+  // running. The cluster and both consumers are reset with the core. The
+  // cluster offers the next case's first descriptor from the rise on, and a
+  // consumer held back before the pulse is ready from the rise on.
+  task automatic test_reset_pulse();
+    int    edges   [5] = '{1, 2, 1, 1, 0};
+    real   offsets [5] = '{0.3, 0.7, 0.5, 0.4, 0.3};
+    string holds   [5] = '{"", "", "egress beat", "report", ""};
+    int    waited;
+    int    after;
+    bit    found;
+    string wrong;
+    logic  sixth;
+
+    start_case(pick_case("random"));
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      // First frame of the running case out, then a beat or report held
+      while (frames_done < 1 || patch_count < 1)
+        @(negedge clk);
+      egress_ready_mode = holds[pulse] == "egress beat" ? 2 : 0;
+      patch_ready_mode  = holds[pulse] == "report" ? 2 : 0;
+      found  = 1'b0;
+      waited = 0;
+      while (!found && waited < 4000) begin
+        @(negedge clk);
+        waited = waited + 1;
+        case (holds[pulse])
+          "egress beat": found = out_tvalid === 1'b1 && out_tready === 1'b0;
+          "report":      found = patch_valid === 1'b1 && patch_ready === 1'b0;
+          default:       found = in_tvalid === 1'b1 && in_tready === 1'b1 && out_tvalid === 1'b1;
+        endcase
+      end
+      if (!found)
+        fail($sformatf("reset pulse %0d: no %s waiting in %0d cycles", pulse,
+                       holds[pulse] == "" ? "traffic" : holds[pulse], waited));
+
+      // Fall
+      @(posedge clk);
+      #(offsets[pulse] * clk_period_ns);
+      $display("reset pulse %0d: %0d edges inside, falls %0.1f ns after an edge with in_tvalid %b in_tready %b out_tvalid %b out_tready %b patch_valid %b patch_ready %b",
+               pulse, edges[pulse], offsets[pulse] * clk_period_ns, in_tvalid, in_tready, out_tvalid, out_tready,
+               patch_valid, patch_ready);
+      rst_n = 1'b0;
+
+      // Cluster and consumers in reset with the core
+      ingress_enable = 1'b0;
+      in_tvalid      = 1'b0;
+      load_case(pick_case("random"));
+      reset_checker();
+
+      #(0.01 * clk_period_ns);
+      if (in_tready !== 1'b0 || out_tvalid !== 1'b0 || patch_valid !== 1'b0)
+        fail($sformatf("reset pulse %0d: in_tready %b, out_tvalid %b, patch_valid %b did not fall with rst_n",
+                       pulse, in_tready, out_tvalid, patch_valid));
+
+      // Rise with the descriptor offered, and every edge up to the sixth after it
+      fork
+        begin
+          #(((edges[pulse] == 0 ? 0.4 : real'(edges[pulse])) - 0.01) * clk_period_ns);
+          rst_n               = 1'b1;
+          egress_ready_mode   = 0;
+          patch_ready_mode    = 0;
+          out_tready          = 1'b1;
+          patch_ready         = 1'b1;
+          ingress_next        = 0;
+          ingress_accepted    = 0;
+          first_ingress_cycle = -1;
+          offer_injected      = 1'b0;
+          in_tvalid           = 1'b1;
+          in_tdata            = ingress_beats[0][511:0];
+          in_tuser            = ingress_beats[0][519:512];
+          in_tlast            = ingress_beats[0][520];
+          ingress_enable      = 1'b1;
+        end
+        begin
+          after = 0;
+          wrong = "";
+          sixth = 1'bx;
+          while (after < 6) begin
+            @(posedge clk);
+            if (rst_n === 1'b1)
+              after = after + 1;
+            if (after < 6 && (in_tready !== 1'b0 || out_tvalid !== 1'b0 || patch_valid !== 1'b0)) begin
+              wrong = {wrong, $sformatf(" %0d (%b%b%b)", after, in_tready, out_tvalid, patch_valid)};
+              fail($sformatf("reset pulse %0d, %s: in_tready %b, out_tvalid %b, patch_valid %b must be low", pulse,
+                             after == 0 ? "edge in the pulse" : $sformatf("edge %0d after the rise", after),
+                             in_tready, out_tvalid, patch_valid));
+            end
+            if (after == 6) begin
+              sixth = in_tready;
+              if (in_tvalid !== 1'b1 || in_tready !== 1'b1)
+                fail($sformatf("reset pulse %0d: in_tready %b on the sixth edge after the rise, with the descriptor offered",
+                               pulse, in_tready));
+            end
+          end
+        end
+      join
+      if (wrong == "")
+        $display("reset pulse %0d: handshakes low up to the fifth edge after the rise, in_tready %b on the sixth", pulse, sixth);
+      else
+        $display("reset pulse %0d: handshakes high on edges%s after the rise (in_tready, out_tvalid, patch_valid)", pulse, wrong);
+      progress_cycle = cycle;
+    end
+
+    wait_case_done();
+    quiet_after_case();
+    check_counters();
+  endtask
+
   task automatic test_apb_reset();
     int moved;
 
@@ -1365,6 +1474,7 @@ module zfa_tb;
       "allfinish":         test_plain("allfinish");
       "burst":             test_plain("burst");
       "core_reset":        test_core_reset();
+      "reset_pulse":       test_reset_pulse();
       "apb_reset":         test_apb_reset();
       "regs":              test_regs();
       "lone":              test_lone();
