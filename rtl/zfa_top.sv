@@ -388,10 +388,15 @@ module zfa_top #(
   // ------------------------------------------------------------------
 
   // These handshakes are gated by the reset as it arrives, so no
-  // transfer completes on the first edge after a reset falls.
-  assign in_tready   = ingress_ready & rst_n;
-  assign out_tvalid  = egress_valid & rst_n;
-  assign patch_valid = patch_valid_out & rst_n;
+  // transfer completes on the first edge after a reset falls. The
+  // synchronizer and the spine stage keep them low after a short pulse
+  // until the top's own stage has cleared the registers behind them.
+  logic port_enable;
+
+  assign port_enable = rst_n & core_reset_n & spine_reset_n;
+  assign in_tready   = ingress_ready & port_enable;
+  assign out_tvalid  = egress_valid & port_enable;
+  assign patch_valid = patch_valid_out & port_enable;
   assign apb_pready  = apb_ready_out & apb_reset_n;
 
 endmodule
