@@ -49,6 +49,7 @@
       "+test=allfinish",
       "+test=burst",
       "+test=core_reset",
+      "+test=reset_pulse",
       "+test=apb_reset",
       "+test=regs",
       "+test=lone",
