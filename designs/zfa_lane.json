@@ -49,7 +49,6 @@
       "+test=allfinish",
       "+test=burst",
       "+test=core_reset",
-      "+test=reset_pulse",
       "+test=apb_reset",
       "+test=regs",
       "+test=lone",

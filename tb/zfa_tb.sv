@@ -1030,6 +1030,9 @@ module zfa_tb;
     wait_case_done();
     quiet_after_case();
     check_counters();
+
+    // Short pulses in traffic, from one clk edge down to none
+    test_reset_pulse();
   endtask
 
   // Pulses of rst_n across one edge, two edges and none, with traffic
