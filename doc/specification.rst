@@ -619,11 +619,13 @@ output passes a shared register stage in the spine and then one more
 register, one for the top's own units and one beside each lane, so the
 core's reset asserts on the second ``clk`` edge after ``rst_n`` falls and
 releases on the fourth edge after it rises, everywhere on the same edge.
-``in_tready`` rises on the fifth edge, so no beat reaches a lane that is
-still in reset. Every other flip-flop that needs a reset has a synchronous
-one, because ASAP7's scan flip-flop has none of the asynchronous kind.
-Each clock gate's enable is forced on during reset, so that the registers
-behind it see the reset.
+The three handshakes are also ANDed with the synchronizer's output and the
+spine stage, so after a pulse of any length they stay low until the
+registers behind them have been cleared. ``in_tready`` rises on the fifth
+edge, so no beat reaches a lane that is still in reset. Every other
+flip-flop that needs a reset has a synchronous one, because ASAP7's scan
+flip-flop has none of the asynchronous kind. Each clock gate's enable is
+forced on during reset, so that the registers behind it see the reset.
 
 The core answers every register request, in reset too. It serves a request
 on the third ``clk`` edge after the first ``apb_pclk`` edge at which
