@@ -166,6 +166,7 @@ module zfa_lane_ingress (
   logic [12:0] desc_literals;
   logic [9:0]  desc_sequences;
   logic [7:0]  desc_tree_bytes;
+  logic [13:0] desc_least_size;
   logic        desc_bad;
   logic        desc_huffman;
 
@@ -176,10 +177,14 @@ module zfa_lane_ingress (
   assign desc_tree_bytes = head_data[87:80];
   assign desc_huffman    = desc_mode == MODE_COMPRESSED || desc_mode == MODE_REPEAT;
 
+  // Content that the counts imply, each match at least three bytes
+  assign desc_least_size = {1'b0, desc_literals} + {3'b000, desc_sequences, 1'b0} + {4'b0000, desc_sequences};
+
   assign desc_bad = desc_mode == 2'd1
                  || desc_literals > 13'd4096
                  || desc_sequences > 10'd512
                  || desc_size > 13'd4096
+                 || desc_least_size > 14'd4096
                  || (desc_mode == MODE_COMPRESSED && (desc_tree_bytes == 8'd0 || desc_tree_bytes > 8'd128));
 
   // Beat counts of each kind. A faulty descriptor can call for up to four

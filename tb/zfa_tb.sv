@@ -1336,6 +1336,191 @@ module zfa_tb;
   endtask
 
   // ====================================================================
+  // Descriptor sums and short blocks
+  // ====================================================================
+
+  logic [523:0] block_beats [$];
+  byte unsigned block_body  [$];
+
+  function automatic logic [7:0] pattern_byte(input int index, input int salt);
+    return 8'(index * 37 + salt * 101) | 8'h01;
+  endfunction
+
+  // Beats of one single-block frame for the next lane in rotation: the
+  // descriptor and every beat that its counts call for. Beats from number
+  // kept on are dropped, or sent with zero data where zero_rest is set.
+  // The last beat sent carries tlast. Code lengths give every symbol
+  // 8 bits, so each literal's code is its own value.
+  task automatic build_block(input logic [15:0] frame, input logic [31:0] checksum, input logic [1:0] mode,
+                             input int literals, input int sequences, input int size, input int tree_bytes,
+                             input int salt, input int kept, input bit zero_rest = 1'b0);
+    logic [511:0] data;
+    logic [2:0]   lane;
+
+    lane = 3'(blocks_expected % lanes);
+    block_beats.delete();
+
+    data          = '0;
+    data[15:0]    = frame;
+    data[16]      = 1'b1;
+    data[17]      = 1'b1;
+    data[19:18]   = mode;
+    data[44:32]   = 13'(size);
+    data[60:48]   = 13'(literals);
+    data[73:64]   = 10'(sequences);
+    data[87:80]   = 8'(tree_bytes);
+    data[159:128] = checksum;
+    data[191:160] = 32'hFFFF_FFFF;
+    block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd0, lane, data});
+
+    if (mode == 2'd2 || mode == 2'd3) begin
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd1, lane, {128{4'h8}}});
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd1, lane, {128{4'h8}}});
+    end
+    if (mode == 2'd2) begin
+      for (int start = 0; start < tree_bytes; start += 64) begin
+        data = '0;
+        for (int index = 0; index < 64 && start + index < tree_bytes; index++)
+          data[8*index +: 8] = pattern_byte(start + index, salt + 7);
+        block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd2, lane, data});
+      end
+    end
+    for (int start = 0; start < literals; start += 64) begin
+      data = '0;
+      for (int index = 0; index < 64 && start + index < literals; index++)
+        data[8*index +: 8] = pattern_byte(start + index, salt);
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd3, lane, data});
+    end
+    for (int start = 0; start < sequences; start += 8) begin
+      data = '0;
+      for (int index = 0; index < 8 && start + index < sequences; index++)
+        data[64*index +: 64] = {32'(4 + (start + index) % 61), 16'(3 + (start + index) % 13), 16'((start + index) % 7)};
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd4, lane, data});
+    end
+
+    for (int index = kept; index < block_beats.size(); index++)
+      block_beats[index][511:0] = '0;
+    if (!zero_rest)
+      while (block_beats.size() > kept)
+        void'(block_beats.pop_back());
+    block_beats[block_beats.size() - 1][520] = 1'b1;
+    blocks_expected = blocks_expected + 1;
+  endtask
+
+  // Byte of the block's beats of one kind, zero where no beat came
+  function automatic logic [7:0] sent_byte(input logic [2:0] kind, input int index);
+    int beat;
+    beat = 0;
+    foreach (block_beats[position]) begin
+      if (block_beats[position][517:515] == kind) begin
+        if (beat == index / 64)
+          return block_beats[position][8*(index % 64) +: 8];
+        beat = beat + 1;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  // Raw literal section and an empty sequence section
+  task automatic raw_body(input int literals);
+    logic [23:0] header;
+
+    header = {20'(literals), 4'b1100};
+    block_body = {header[7:0], header[15:8], header[23:16]};
+    for (int index = 0; index < literals; index++)
+      block_body.push_back(sent_byte(3'd3, index));
+    block_body.push_back(8'h00);
+  endtask
+
+  // Compressed literal section with 8-bit codes and an empty sequence section
+  task automatic flat_code_body(input int literals, input int tree_bytes);
+    byte unsigned payload [$];
+    int           sizes [4];
+    int           streams;
+    int           start;
+    logic [31:0]  header;
+
+    streams = literals < 6 ? 1 : 4;
+    sizes   = '{(literals + 3) / 4, (literals + 3) / 4, (literals + 3) / 4, literals - 3 * ((literals + 3) / 4)};
+    if (streams == 1)
+      sizes[0] = literals;
+
+    for (int index = 0; index < tree_bytes; index++)
+      payload.push_back(sent_byte(3'd2, index));
+    if (streams == 4)
+      for (int stream = 0; stream < 3; stream++) begin
+        payload.push_back(8'(sizes[stream] + 1));
+        payload.push_back(8'((sizes[stream] + 1) >> 8));
+      end
+    start = 0;
+    for (int stream = 0; stream < streams; stream++) begin
+      for (int index = start + sizes[stream] - 1; index >= start; index--)
+        payload.push_back(sent_byte(3'd3, index));
+      payload.push_back(8'h01);
+      start = start + sizes[stream];
+    end
+
+    if (streams == 1) begin
+      header = {8'h00, 10'(payload.size()), 10'(literals), 4'b0010};
+      block_body = {header[7:0], header[15:8], header[23:16]};
+    end else begin
+      header = {14'(payload.size()), 14'(literals), 4'b1010};
+      block_body = {header[7:0], header[15:8], header[23:16], header[31:24]};
+    end
+    block_body = {block_body, payload, 8'h00};
+  endtask
+
+  // The frame of one block with block_body, and its content-size report
+  task automatic expect_block_frame(input logic [15:0] frame, input logic [31:0] checksum, input int size);
+    byte unsigned bytes [$];
+    logic [23:0]  block_header;
+    logic [511:0] data;
+    logic [63:0]  keep;
+
+    block_header = {3'(0), 18'(block_body.size()), 2'd2, 1'b1};
+    bytes = {8'h28, 8'hB5, 8'h2F, 8'hFD, 8'hC4, WINDOW_RESET, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0,
+             block_header[7:0], block_header[15:8], block_header[23:16]};
+    bytes = {bytes, block_body, checksum[7:0], checksum[15:8], checksum[23:16], checksum[31:24]};
+    for (int start = 0; start < bytes.size(); start += 64) begin
+      data = '0;
+      keep = '0;
+      for (int index = 0; index < 64 && start + index < bytes.size(); index++) begin
+        data[8*index +: 8] = bytes[start + index];
+        keep[index]        = 1'b1;
+      end
+      egress_beats[egress_total] = {3'b000, start + 64 >= bytes.size(), keep, data};
+      egress_total = egress_total + 1;
+    end
+    patch_reports[patch_total] = {frame, 64'(size)};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+  endtask
+
+  task automatic send_block();
+    foreach (block_beats[index])
+      inject(block_beats[index]);
+  endtask
+
+  // L + 3S above 4,096 with every count in range, up to both limits and one
+  // past the bound: DESC alone, and each block is its literals as a raw
+  // section and an empty sequence section
+  task automatic test_desc_sum();
+    int counts [3][2] = '{'{3000, 400}, '{4096, 512}, '{2561, 512}};
+
+    foreach (counts[index]) begin
+      build_block(16'h00B0 + 16'(index), 32'h5EC0_0B00 + index, 2'd0, counts[index][0], counts[index][1], 4096, 0,
+                  index, MAX_INGRESS);
+      raw_body(counts[index][0]);
+      expect_block_frame(16'h00B0 + 16'(index), 32'h5EC0_0B00 + index, 4096);
+      send_block();
+    end
+    wait_case_done();
+    wait_cycles(50);
+    expect_read("ERROR after descriptors with L + 3S above 4,096", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0002);
+    quiet_after_case();
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -1372,6 +1557,7 @@ module zfa_tb;
       "far":               test_far();
       "workload":          test_throughput("workload", "bytes_per_cycle");
       "incompressible":    test_throughput("incompressible", "incompressible_bytes_per_cycle");
+      "desc_sum":          test_desc_sum();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
