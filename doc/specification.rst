@@ -160,6 +160,14 @@ interface specification, section 3.1, states. Code-length beats go to the
 table unit. Tree description, literal and sequence beats are written to the
 loading bank at the rows of section 4.1.
 
+A block that ends before all of its beats have arrived is completed by the
+lane, which writes zero rows wherever the missing beats would have been
+written and only then reports the bank loaded. Its coding therefore never
+reads rows that an earlier block left in the bank. A missing beat with rows
+to write takes two cycles and any other missing beat one. The input buffer
+waits meanwhile, at most 216 cycles when the descriptor is valid and 326
+when it sets ``ERROR.DESC``.
+
 3.3 Code tables
 ---------------
 

@@ -149,6 +149,7 @@ module zfa_lane_ingress (
   logic        block_tree_high;
   logic        block_bad;
   logic        block_order;
+  logic        lengths_cut;
 
   logic [1:0]  remain_lengths;
   logic [2:0]  remain_tree;
@@ -233,6 +234,15 @@ module zfa_lane_ingress (
 
   assign head_expected = block_open && expect_any && head_kind == expect_kind;
 
+  // A block that ends early is completed with zero beats of the kinds that
+  // it still owes, so that its coding never reads rows of an earlier block.
+  // The input buffer waits meanwhile.
+  logic       fill;
+  logic [2:0] beat_kind;
+
+  assign fill      = close_pending && expect_any;
+  assign beat_kind = fill ? expect_kind : head_kind;
+
   // Only a block that waits for its table builds one. A build for a block
   // coded raw could still run when its bank is taken again, and its done
   // pulse would then release the next block's coding too early.
@@ -249,9 +259,15 @@ module zfa_lane_ingress (
   logic beat_two_step;
   logic close_event;
   logic beat_in_region;
+  logic kind_written;
+  logic report;
 
   // Beats past the 64th of a faulty descriptor are taken without a write
   assign beat_in_region = !beat_index[6];
+
+  // A faulty descriptor's block keeps its literals alone
+  assign kind_written = beat_kind == KIND_LITERALS
+                     || (!block_bad && (beat_kind == KIND_TREE || beat_kind == KIND_SEQUENCES));
 
   always_comb begin
     descriptor_take = 1'b0;
@@ -261,7 +277,10 @@ module zfa_lane_ingress (
     beat_lengths    = 1'b0;
     beat_write      = 1'b0;
 
-    if (head_valid && !step) begin
+    if (fill) begin
+      beat_accept = !step;
+      beat_write  = !step && beat_in_region && kind_written;
+    end else if (head_valid && !step) begin
       if (!block_open) begin
         descriptor_take = head_kind == KIND_DESCRIPTOR && bank_free[load_pointer];
         beat_drop       = head_kind != KIND_DESCRIPTOR;
@@ -271,22 +290,22 @@ module zfa_lane_ingress (
         lengths_wait = head_kind == KIND_LENGTHS && block_table && beat_index[0] == 1'b0 && table_busy;
         beat_accept  = !lengths_wait;
         beat_lengths = head_kind == KIND_LENGTHS && block_table && !lengths_wait;
-        beat_write   = beat_in_region
-                    && (head_kind == KIND_LITERALS
-                     || (!block_bad && (head_kind == KIND_TREE || head_kind == KIND_SEQUENCES)));
+        beat_write   = beat_in_region && kind_written;
       end
     end
   end
 
   assign beat_two_step = beat_lengths || beat_write;
-  assign take          = step || descriptor_take || beat_drop || (beat_accept && !beat_two_step);
+  assign take          = (step && !close_pending) || descriptor_take || beat_drop
+                      || (beat_accept && !beat_two_step && !fill);
   assign close_event   = take && head_last && (block_open || descriptor_take);
+  assign report        = close_pending && !fill && !step;
 
   // Row of the low half of the beat
   logic [7:0] head_row;
 
   always_comb begin
-    case (head_kind)
+    case (beat_kind)
       KIND_TREE:      head_row = {!block_tree_high, 5'b11111, beat_index[0], 1'b0};
       KIND_SEQUENCES: head_row = {1'b1, beat_index[5:0], 1'b0};
       default:        head_row = {1'b0, beat_index[5:0], 1'b0};
@@ -309,13 +328,14 @@ module zfa_lane_ingress (
       remain_sequences <= 8'd0;
       beat_index       <= 7'd0;
       block_order      <= 1'b0;
+      lengths_cut      <= 1'b0;
       alloc_valid      <= 1'b0;
       wr_valid         <= 1'b0;
       len_valid        <= 1'b0;
       table_sel        <= 1'b0;
     end else begin
       alloc_valid   <= descriptor_take;
-      close_pending <= close_event;
+      close_pending <= close_event || fill || (close_pending && step);
       wr_valid      <= beat_write || (step && wr_valid);
       len_valid     <= beat_lengths;
 
@@ -334,16 +354,20 @@ module zfa_lane_ingress (
         remain_sequences <= desc_sequence_beats;
         beat_index       <= 7'd0;
         block_order      <= 1'b0;
+        lengths_cut      <= 1'b0;
       end else begin
         if (close_event) begin
           block_open <= 1'b0;
         end
-        if (block_open && beat_drop) begin
+        if ((block_open && beat_drop) || fill) begin
           block_order <= 1'b1;
+        end
+        if (fill && remain_lengths != 2'd0) begin
+          lengths_cut <= 1'b1;
         end
         if (beat_accept) begin
           beat_index <= last_of_kind ? 7'd0 : beat_index + 7'd1;
-          case (head_kind)
+          case (beat_kind)
             KIND_LENGTHS:  remain_lengths   <= remain_lengths - 2'd1;
             KIND_TREE:     remain_tree      <= remain_tree - 3'd1;
             KIND_LITERALS: remain_literals  <= remain_literals - 8'd1;
@@ -391,7 +415,7 @@ module zfa_lane_ingress (
 
   zfa_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (head_valid || !rst_n),
+    .enable      (head_valid || close_pending || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -399,10 +423,10 @@ module zfa_lane_ingress (
   always_ff @(posedge write_clk) begin
     if (step) begin
       wr_row  <= write_row | 8'd1;
-      wr_data <= head_data[511:256];
+      wr_data <= close_pending ? 256'd0 : head_data[511:256];
     end else begin
       wr_row  <= head_row;
-      wr_data <= head_data[255:0];
+      wr_data <= close_pending ? 256'd0 : head_data[255:0];
     end
     wr_bank <= block_bank;
   end
@@ -417,31 +441,26 @@ module zfa_lane_ingress (
   // Block report
   // ------------------------------------------------------------------
 
-  // A compressed block whose code lengths did not all arrive is coded raw,
-  // because its table would never be built and the lane would stall.
-  logic lengths_missing;
-
-  assign lengths_missing = remain_lengths != 2'd0;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       load_valid <= 1'b0;
     end else begin
-      load_valid <= close_pending;
+      load_valid <= report;
     end
   end
 
+  // A compressed block whose code lengths did not all arrive is coded raw,
+  // because its table would never be built and the lane would stall.
   always_ff @(posedge clk) begin
-    if (close_pending) begin
+    if (report) begin
       load_bank        <= block_bank;
       load_literals    <= block_literals;
       load_sequences   <= block_bad ? 10'd0 : block_sequences;
       load_tree_bytes  <= block_tree_bytes;
       load_tree_high   <= block_tree_high;
       load_error_desc  <= block_bad;
-      load_error_order <= block_order || remain_lengths != 2'd0 || remain_tree != 3'd0
-                       || remain_literals != 8'd0 || remain_sequences != 8'd0;
-      if (block_bad || block_literals == 13'd0 || lengths_missing) begin
+      load_error_order <= block_order;
+      if (block_bad || block_literals == 13'd0 || lengths_cut) begin
         load_mode <= MODE_RAW;
       end else begin
         load_mode <= block_mode;

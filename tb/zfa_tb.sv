@@ -1520,6 +1520,87 @@ module zfa_tb;
     quiet_after_case();
   endtask
 
+  // Blocks that end early, each in a bank whose rows earlier blocks wrote.
+  // The case lone leaves sequences in bank 0 and literals and a tree in
+  // bank 1 of every lane, and raw blocks then fill the literal rows of both.
+  task automatic test_short_block();
+    int recorded;
+    int frame_beats;
+
+    run_whole_case(pick_case("lone"));
+    for (int index = 0; index < 2 * lanes; index++) begin
+      build_block(16'h0100 + 16'(index), 32'hF111_0000 + index, 2'd0, 4096, 0, 4096, 0, 40 + index, MAX_INGRESS);
+      raw_body(4096);
+      expect_block_frame(16'h0100 + 16'(index), 32'hF111_0000 + index, 4096);
+      send_block();
+    end
+
+    // Raw, ends on its descriptor
+    build_block(16'h0110, 32'h5407_0000, 2'd0, 1000, 0, 1000, 0, 1, 1);
+    raw_body(1000);
+    expect_block_frame(16'h0110, 32'h5407_0000, 1000);
+    send_block();
+
+    // Raw, ends on its fifth literal beat
+    build_block(16'h0111, 32'h5407_0001, 2'd0, 1000, 0, 1000, 0, 2, 6);
+    raw_body(1000);
+    expect_block_frame(16'h0111, 32'h5407_0001, 1000);
+    send_block();
+
+    // Compressed, ends on the first of its two tree beats
+    build_block(16'h0112, 32'h5407_0002, 2'd2, 200, 0, 200, 100, 3, 4);
+    flat_code_body(200, 100);
+    expect_block_frame(16'h0112, 32'h5407_0002, 200);
+    send_block();
+
+    // Faulty by L + 3S, ends on its tenth literal beat
+    build_block(16'h0113, 32'h5407_0003, 2'd0, 3000, 400, 4096, 0, 4, 11);
+    raw_body(3000);
+    expect_block_frame(16'h0113, 32'h5407_0003, 4096);
+    send_block();
+
+    // Ends on the first of its two sequence beats. The same block sent
+    // whole with a zero second beat goes first, to the lane before, and its
+    // frame is recorded as the expected frame of both.
+    build_block(16'h0114, 32'h5407_0004, 2'd0, 64, 16, 112, 0, 5, 3, 1'b1);
+    patch_reports[patch_total] = {16'h0114, 64'd112};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+    send_block();
+    recorded    = egress_total;
+    frame_beats = 0;
+    forever begin
+      @(negedge clk);
+      if (out_tvalid === 1'b1 && out_tready === 1'b1 && egress_count == egress_total) begin
+        egress_beats[egress_total] = {3'b000, out_tlast, out_tkeep, out_tdata};
+        egress_total = egress_total + 1;
+        frame_beats  = frame_beats + 1;
+        if (out_tlast === 1'b1)
+          break;
+      end
+    end
+    for (int index = 0; index < frame_beats; index++)
+      egress_beats[egress_total + index] = egress_beats[recorded + index];
+    egress_total = egress_total + frame_beats;
+    patch_reports[patch_total] = {16'h0115, 64'd112};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+    build_block(16'h0115, 32'h5407_0004, 2'd0, 64, 16, 112, 0, 5, 3);
+    send_block();
+
+    // Compressed, ends on its first code-length beat. No table is built, so
+    // the lane codes it raw.
+    build_block(16'h0116, 32'h5407_0005, 2'd2, 300, 0, 300, 100, 6, 2);
+    raw_body(300);
+    expect_block_frame(16'h0116, 32'h5407_0005, 300);
+    send_block();
+
+    wait_case_done();
+    wait_cycles(50);
+    expect_read("ERROR after blocks that end early", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0006);
+    quiet_after_case();
+  endtask
+
   // ====================================================================
   // Run
   // ====================================================================
@@ -1558,6 +1639,7 @@ module zfa_tb;
       "workload":          test_throughput("workload", "bytes_per_cycle");
       "incompressible":    test_throughput("incompressible", "incompressible_bytes_per_cycle");
       "desc_sum":          test_desc_sum();
+      "short_block":       test_short_block();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -13,8 +13,8 @@ ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
 
 from model import (  # noqa: E402
-    ERROR_OVERFLOW, KIND_DESCRIPTOR, KIND_LITERALS, MODE_COMPRESSED, Assembler,
-    Beat, Descriptor, tuser,
+    ERROR_OVERFLOW, KIND_DESCRIPTOR, KIND_LENGTHS, KIND_LITERALS, KIND_SEQUENCES,
+    MODE_COMPRESSED, Assembler, Beat, Descriptor, tuser,
 )
 from model.beats import kind_of  # noqa: E402
 from model.cluster import (  # noqa: E402
@@ -123,12 +123,25 @@ def with_descriptor(beat, **changes):
     return Beat(descriptor.pack(), beat.tuser, beat.tlast)
 
 
+def short_cut(rng, block):
+    """Beat of a block without sequences on which it may end early, or None.
+
+    Cuts before the last code-length beat or within the sequences are left
+    out. The model codes a block without its code lengths as compressed where
+    the lane codes it raw, and it cannot code a zero match length.
+    """
+    first = 2 if len(block) > 1 and kind_of(block[1].tuser) == KIND_LENGTHS else 0
+    if any(kind_of(beat.tuser) == KIND_SEQUENCES for beat in block) or len(block) - 1 <= first:
+        return None
+    return rng.randint(first, len(block) - 2)
+
+
 def inject_faults(rng, beats):
     """Faults whose outcome does not depend on stale memory contents."""
     blocks = split_blocks(beats)
     output = []
     for index, block in enumerate(blocks):
-        fault = rng.choice(["none"] * 4 + ["size", "mode", "extra", "descriptor", "stray"])
+        fault = rng.choice(["none"] * 4 + ["size", "mode", "extra", "descriptor", "stray"] + ["short"] * 3)
         if fault == "size":
             block[0] = with_descriptor(block[0], size=4097 + rng.randint(0, 3000))
         elif fault == "mode" and len(block) > 1:
@@ -142,6 +155,11 @@ def inject_faults(rng, beats):
             block.insert(position, Beat(block[0].tdata, block[0].tuser, False))
         elif fault == "stray":
             output.append(Beat(rng.getrandbits(512), tuser(0, rng.randint(1, 4)), rng.random() < 0.5))
+        elif fault == "short":
+            cut = short_cut(rng, block)
+            if cut is not None:
+                end = block[cut]
+                block = block[:cut] + [Beat(end.tdata, end.tuser, True)]
         output += block
     return output
 
