@@ -54,7 +54,9 @@
       "+test=lone",
       "+test=far",
       "+test=workload",
-      "+test=incompressible"
+      "+test=incompressible",
+      "+test=desc_sum",
+      "+test=short_block"
     ]
   },
   "spec": "doc/specification.rst",

@@ -54,7 +54,9 @@
       "+test=lone",
       "+test=descriptor_counts",
       "+test=workload",
-      "+test=incompressible"
+      "+test=incompressible",
+      "+test=desc_sum",
+      "+test=short_block"
     ]
   },
   "spec": "doc/specification.rst",
