@@ -54,9 +54,7 @@
       "+test=lone",
       "+test=descriptor_counts",
       "+test=workload",
-      "+test=incompressible",
-      "+test=desc_sum",
-      "+test=short_block"
+      "+test=incompressible"
     ]
   },
   "spec": "doc/specification.rst",

@@ -212,7 +212,9 @@ descriptor's ``size``.
 A beat is in order only when it is exactly the next kind that the
 descriptor calls for. A block ends at its ``in_tlast`` beat. A block that
 ends before all of its beats have arrived also sets ``ERROR.ORDER``, and
-its missing bytes read as zero.
+its missing bytes read as zero. A compressed or repeat-table block that
+ends before both of its code-length beats have arrived builds no table and
+is coded raw.
 
 3.2 Code lengths
 ----------------

@@ -1413,6 +1413,15 @@ module zfa_tb;
     wait_cycles(50);
     expect_read("ERROR after descriptors above the regions with all their beats", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0002);
     quiet_after_case();
+
+    // Counts in range whose sum L + 3S is above 4,096, with ERROR cleared first
+    expect_write("ERROR clear of DESC", ADDRESS_ERROR, 32'h0000_0002, 4'hF, 1'b0);
+    expect_read("ERROR after clearing DESC", ADDRESS_ERROR, 32'h0000_000F, 32'h0);
+    test_desc_sum();
+
+    // Blocks that end early, from a reset so that the case starts at lane 0
+    reset_all();
+    test_short_block();
   endtask
 
   // Offsets from 2^17 up, in the larger window that the case's frame
