@@ -111,7 +111,8 @@ checks-bad-input:
 	    --lane-view-slow $(BAD)/zfa_lane.lib --lane-view-fast $(BAD)/zfa_lane.lib \
 	    --top-netlist $(BAD)/top.v --top-spef $(BAD)/top.spef --top-sdc $(BAD)/top.sdc \
 	    --out $(BAD_OUT)/targets_small --report $(BAD_OUT)/targets_small.rpt,\
-	    "SLVT share lane" "SLVT share overall" "hold cell area lane" "hold cell area overall" \
+	    "SLVT share lane" "SLVT share overall" "hold cell area lane" "hold cell area top" \
+	    "hold cell area overall" \
 	    "lane utilization" "lane channels" "outline lane" \
 	    "lane clock pins slow" "lane clock pins fast" "level skew slow" "level skew fast")
 	$(call must_fail,targets_missing,$(targets) --lane-def $(BAD)/missing.def \

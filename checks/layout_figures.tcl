@@ -22,16 +22,16 @@ puts [format "figure die_height %.3f" [expr {[$die dy] / $dbu}]]
 # Cells by threshold, hold cells and utilization
 # ----------------------------------------------------------------------
 
-set counts     {R 0 L 0 SL 0}
-set other      0
-set cell_area  0.0
-set hold_count 0
-set hold_area  0.0
-set delay_count 0
-set delay_area  0.0
-set used_area  0.0
-set fill       0
-set blocks     {}
+set counts           {R 0 L 0 SL 0}
+set other            0
+set cell_area        0.0
+set hold_named_count 0
+set hold_named_area  0.0
+set hold_delay_count 0
+set hold_delay_area  0.0
+set used_area        0.0
+set fill             0
+set blocks           {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
@@ -52,13 +52,15 @@ foreach inst [$block getInsts] {
     } else {
         incr other
     }
+
+    # Hold cells by name and by master. Delay cells count whatever their name,
+    # because repair leaves some under the names of the cells they replaced.
     if {[string match hold* [$inst getName]]} {
-        incr hold_count
-        set hold_area [expr {$hold_area + $area}]
+        incr hold_named_count
+        set hold_named_area [expr {$hold_named_area + $area}]
     } elseif {[string match HB* $name]} {
-        # Delay cells that timing and slew repair used as buffers
-        incr delay_count
-        set delay_area [expr {$delay_area + $area}]
+        incr hold_delay_count
+        set hold_delay_area [expr {$hold_delay_area + $area}]
     }
 }
 dict for {threshold count} $counts {
@@ -67,10 +69,12 @@ dict for {threshold count} $counts {
 puts "figure cells_other $other"
 puts "figure fill_cells $fill"
 puts [format "figure cell_area %.3f" $cell_area]
-puts "figure hold_cells $hold_count"
-puts [format "figure hold_area %.3f" $hold_area]
-puts "figure other_delay_cells $delay_count"
-puts [format "figure other_delay_area %.3f" $delay_area]
+puts "figure hold_cells [expr {$hold_named_count + $hold_delay_count}]"
+puts [format "figure hold_area %.3f" [expr {$hold_named_area + $hold_delay_area}]]
+puts "figure hold_named_cells $hold_named_count"
+puts [format "figure hold_named_area %.3f" $hold_named_area]
+puts "figure hold_delay_cells $hold_delay_count"
+puts [format "figure hold_delay_area %.3f" $hold_delay_area]
 puts [format "figure core_area %.3f" [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]]
 puts [format "figure used_area %.3f" $used_area]
 dict for {name instances} $blocks {

@@ -288,25 +288,22 @@ def judge_layout(args, layout, judge, notes):
     else:
         judge(False, "SLVT share overall: a level's counts are missing")
 
-    # Hold cells, fill and taps aside
+    # Hold cells, fill and taps aside: cells named hold* and delay cells of any name
     areas = {}
     for level in ("lane", "top"):
         hold = number(figures[level], "hold_area")
         cells = number(figures[level], "cell_area")
         count = number(figures[level], "hold_cells")
-        if hold is None or not cells:
+        delay = number(figures[level], "hold_delay_area")
+        delay_count = number(figures[level], "hold_delay_cells")
+        if None in (hold, count, delay, delay_count) or not cells:
             judge(False, f"hold cell area {level}: no areas")
             continue
         areas[level] = (hold, cells)
-        delay = number(figures[level], "other_delay_area")
-        delay_count = number(figures[level], "other_delay_cells")
         judge(100.0 * hold / cells < HOLD_AREA_PCT,
               f"hold cell area {level}: {100.0 * hold / cells:.2f}% ({count:.0f} cells, {hold:.1f} of "
-              f"{cells:.1f} um2), limit under {HOLD_AREA_PCT:g}%")
-        if delay is not None and delay_count is not None:
-            notes.append(f"Delay cells that repair used as buffers, {level}: {delay_count:.0f} cells, "
-                         f"{delay:.1f} um2; hold cells and these {100.0 * (hold + delay) / cells:.2f}% "
-                         f"of cell area")
+              f"{cells:.1f} um2; {delay_count:.0f} delay cells of other names, {delay:.1f} um2), "
+              f"limit under {HOLD_AREA_PCT:g}%")
     if len(areas) == 2 and lanes_placed:
         hold = areas["top"][0] + lanes_placed * areas["lane"][0]
         cells = areas["top"][1] + lanes_placed * areas["lane"][1]
