@@ -321,9 +321,10 @@ signoff/zfa_top.bumps.toml: $(BUILD)/zfa_top/6_final.def flow/bumps.py
 	python3 flow/bumps.py $< $@
 
 # Each level of each stepping is signed off in full, the lane ahead of its top,
-# since the top's run reads the lane's. Every step runs, and the target fails if
-# any of them did. signoff-a0 and signoff-b0 take one stepping alone. The top's
-# whole runs were measured at eight checks at once (about 4 h and 25 GB each).
+# since the top's run reads the lane's, and every chain of its final netlist is
+# shifted in simulation. Every step runs, and the target fails if any of them
+# did. signoff-a0 and signoff-b0 take one stepping alone. The top's whole runs
+# were measured at eight checks at once (about 4 h and 25 GB each).
 SIGNOFF_FLAGS ?= -j 8
 
 # signoff exits 0 on SIGNOFF OPEN as well, so a level counts as passed only on
@@ -352,7 +353,8 @@ signoff-a0: layout-top signoff/zfa_top.bumps.toml
 	@status=0; \
 	$(call signoff_level,signoff/zfa_lane.toml,zfa_lane) || status=1; \
 	$(call signoff_level,signoff/zfa_top.toml,zfa_top) || status=1; \
-	$(MAKE) --no-print-directory -k flat-timing targets || status=1; \
+	$(MAKE) --no-print-directory -k flat-timing targets scan-final-a0 scan-final-bad \
+	    || status=1; \
 	exit $$status
 
 # The B0 change limits read the B0 sign-off's transition report, and the B0
@@ -362,7 +364,7 @@ signoff-b0: b0 signoff/zfa_top.bumps.toml
 	$(call signoff_level,signoff/zfa_lane_b0.toml,zfa_lane_b0) || status=1; \
 	$(call signoff_level,signoff/zfa_top_b0.toml,zfa_top_b0) || status=1; \
 	$(MAKE) --no-print-directory -k b0-flat-timing b0-check-lane b0-check-top b0-check-bad \
-	    equiv-b0-lane equiv-b0-top || status=1; \
+	    equiv-b0-lane equiv-b0-top scan-final-b0 || status=1; \
 	exit $$status
 
 # The verdict test on logs of known outcome: a PASS line passes; an OPEN line, a

@@ -11,6 +11,7 @@ import sys
 SCAN_FLOP   = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER      = re.compile(r"^(BUF|HB\d|CKBUF)\w*_ASAP7_75t_")
 INVERTER    = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
+PHYSICAL    = re.compile(r"^(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_")
 OUTPUT      = re.compile(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+)")
 MODULE      = re.compile(r"^\s*module\s+(\w+)", re.M)
 OWN_CHAIN   = re.compile(r"^(\S+)\s+scan_in\[(\d+)\]\s+(\d+) flip-flops\s*$")
@@ -93,6 +94,8 @@ def read_netlist(path):
     for cell, name, pins in statement.findall(body):
         if cell in ("input", "output", "wire", "assign", "module"):
             continue
+        if PHYSICAL.match(cell) and not pins.strip():
+            continue
         connections = {}
         for pin in re.finditer(r"\.(\w+)\s*\(", pins):
             depth = 1
@@ -155,6 +158,7 @@ def trace(port, ports, aliases, drivers, instances):
     inverters = 0
     buffers = 0
     blocks = []
+    members = []
     for _ in range(MAX_STEPS):
         if net in aliases:
             net = aliases[net]
@@ -162,13 +166,14 @@ def trace(port, ports, aliases, drivers, instances):
         source = re.fullmatch(r"scan_in\[(\d+)\]", net)
         if source:
             return {"source": int(source.group(1)), "flops": flops, "inverters": inverters,
-                    "buffers": buffers, "blocks": blocks}
+                    "buffers": buffers, "blocks": blocks, "members": members[::-1]}
         if net not in drivers:
             raise ValueError(f"net {net} has no driver")
         name, pin, bit = drivers[net]
         cell, connections = instances[name]
         if SCAN_FLOP.match(cell) and pin == "QN":
             flops += 1
+            members.append(name)
             net = single(connections, "SI")
         elif BUFFER.match(cell):
             buffers += 1
@@ -178,12 +183,58 @@ def trace(port, ports, aliases, drivers, instances):
             net = single(connections, "A")
         elif pin == "scan_out" and "scan_in" in connections:
             blocks.append((name, bit))
+            members.append(f"{name} chain {bit}")
             net = connections["scan_in"][bit]
         else:
             raise ValueError(f"net {net} is driven by {cell} {name} pin {pin}")
         if net is None:
             raise ValueError(f"{cell} {name} has an open input on the chain")
     raise ValueError(f"no scan_in within {MAX_STEPS} steps")
+
+
+def driver_map(path, outputs, instances):
+    drivers = {}
+    for name, (cell, connections) in instances.items():
+        if cell not in outputs:
+            sys.exit(f"{path}: no model of {cell} ({name})")
+        for pin in outputs[cell]:
+            for bit, net in enumerate(connections.get(pin, [])):
+                if re.fullmatch(r"\d+'[bh][0-9a-fA-FxzXZ]+", net):
+                    continue
+                drivers[net] = (name, pin, bit)
+    return drivers
+
+
+def chain_count(path, ports):
+    width = ports.get("scan_in", (None, None))[1]
+    if width is None or ports.get("scan_out", (None, None))[1] != width:
+        sys.exit(f"{path}: scan_in and scan_out differ or are missing")
+    return int(width[1:-1].split(":")[0]) + 1
+
+
+def reference_orders(path, outputs):
+    """Flip-flops of each chain of another netlist, scan_in first; None where broken."""
+    _, ports, aliases, instances = read_netlist(path)
+    drivers = driver_map(path, outputs, instances)
+    orders = {}
+    for port in range(chain_count(path, ports)):
+        try:
+            orders[port] = trace(port, ports, aliases, drivers, instances)["members"]
+        except ValueError:
+            orders[port] = None
+    return orders
+
+
+def compare_order(port, members, reference, path):
+    if reference is None:
+        return f"chain {port}: broken in {path}, so its order cannot be compared"
+    for position, (mine, theirs) in enumerate(zip(members, reference)):
+        if mine != theirs:
+            return (f"chain {port}: position {position + 1} holds {mine}, "
+                    f"{path} has {theirs} there")
+    if len(members) != len(reference):
+        return f"chain {port}: {len(members)} members, {len(reference)} in {path}"
+    return None
 
 
 def main():
@@ -193,32 +244,30 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--block-length", type=int, default=1,
                         help="flip-flops that the simulation model of a hardened block puts in each chain")
+    parser.add_argument("--reference",
+                        help="netlist whose chains must hold the same flip-flops in the same order")
     parser.add_argument("--table", required=True)
     options = parser.parse_args()
 
     outputs = output_pins(options.models)
     design, ports, aliases, instances = read_netlist(options.netlist)
     report = read_report(options.report)
+    drivers = driver_map(options.netlist, outputs, instances)
+    count = chain_count(options.netlist, ports)
 
-    drivers = {}
-    for name, (cell, connections) in instances.items():
-        if cell not in outputs:
-            sys.exit(f"{options.netlist}: no model of {cell} ({name})")
-        for pin in outputs[cell]:
-            for bit, net in enumerate(connections.get(pin, [])):
-                if re.fullmatch(r"\d+'[bh][0-9a-fA-FxzXZ]+", net):
-                    continue
-                drivers[net] = (name, pin, bit)
-
-    width = ports.get("scan_in", (None, None))[1]
-    if width is None or ports.get("scan_out", (None, None))[1] != width:
-        sys.exit(f"{options.netlist}: scan_in and scan_out differ or are missing")
-    count = int(width[1:-1].split(":")[0]) + 1
+    orders = {}
+    if options.reference:
+        orders = reference_orders(options.reference, outputs)
+        if len(orders) != count:
+            print(f"ERROR {options.reference} has {len(orders)} chains, {options.netlist} {count}")
+            return 1
 
     problems = []
     rows = []
     print(f"{design}: {count} chains in {options.netlist}")
-    print(f"{'port':>5} {'report':>20} {'traced':>7} {'inv':>4} {'buf':>4} {'inverted':>8}  source")
+    if options.reference:
+        print(f"{design}: order of every chain against {options.reference}")
+    print(f"{'port':>5} {'report':>20} {'traced':>7} {'inv':>4} {'buf':>4} {'inverted':>8} {'order':>6}  source")
     for port in range(count):
         expected = report.get(port)
         if expected is None:
@@ -250,9 +299,15 @@ def main():
             stated = "-"
         if found["source"] != port:
             problems.append(f"chain {port}: starts at scan_in[{found['source']}]")
+        order = "-"
+        if options.reference:
+            difference = compare_order(port, found["members"], orders[port], options.reference)
+            order = "same" if difference is None else "DIFF"
+            if difference:
+                problems.append(difference)
         rows.append((port, length, inverted))
         print(f"{port:>5} {stated:>20} {found['flops']:>7} {found['inverters']:>4} "
-              f"{found['buffers']:>4} {inverted:>8}  scan_in[{found['source']}]")
+              f"{found['buffers']:>4} {inverted:>8} {order:>6}  scan_in[{found['source']}]")
 
     extra = sorted(set(report) - set(range(count)))
     if extra:
@@ -269,7 +324,10 @@ def main():
     if problems:
         print(f"{design}: {len(problems)} problems in the traced chains")
         return 1
-    print(f"{design}: every chain traced and matches the stitch report")
+    if options.reference:
+        print(f"{design}: every chain traced, matches the stitch report and keeps its order")
+    else:
+        print(f"{design}: every chain traced and matches the stitch report")
     return 0
 
 
