@@ -1195,9 +1195,12 @@ listed below.
    ======= ======== ============ ================================ =============================
 
 In shift mode ``scan_en`` opens every clock gate. The memories are not
-covered by scan, and the block has no memory self-test. The project's
-shift simulation is to pass a pattern through every chain of both levels'
-netlists, and has not yet been run.
+covered by scan, and the block has no memory self-test. ``make signoff``
+runs the project's shift simulation on the routed netlist of each level of
+both steppings, the netlists of the hand-off. It passes a pattern through
+every chain, with each lane at the top replaced by one flip-flop a chain,
+and requires each chain to keep its length and its flip-flops' stitched
+order. Every chain of the four netlists has passed it.
 
 10. Throughput
 ==============
