@@ -30,7 +30,7 @@ TAP          = re.compile(r"^TAPCELL")
 FILL         = re.compile(r"^(FILLER|DECAP)")
 
 HOLD_NAME    = re.compile(r"^hold\d+$")
-CLOCK_NAME   = re.compile(r"^(clkbuf_|clkload|clock_port_buffer\d+$|memory_clock_)")
+CLOCK_NAME   = re.compile(r"^(clkbuf_|clkload|clock_port_buffer\d+$|memory_clock_|.*_clock_delay(_trim)?\d*$)")
 REPAIR_NAME  = re.compile(r"^(rebuffer|split|input|output|load_slew|max_cap|max_length|place|wire|fanout|gain)\d+$"
                           r"|^output_buffer_")
 # Synthesis names its own cells _N_, and registers and kept cells after the RTL

@@ -161,7 +161,8 @@ foreach inst [$block getInsts] {
         dict incr mix $vt
         incr total
     }
-    if {[string match hold* [$inst getName]]} {
+    # Delay cells count as hold cells whatever their names
+    if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
         incr hold_count
         set hold_area [expr {$hold_area + $cell_area}]
     }

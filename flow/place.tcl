@@ -30,8 +30,8 @@ foreach group [$block getGroups] {
 
 # Ports take buffers. Repair alone buffered only part of the handshake inputs'
 # loads (in_tvalid, out_tready) and left a gate on the port, and the lane's
-# stat_valid left its gate straight on the pin. The port buffers are kept as they
-# are, since hold repair at the top turned some into delay cells, which sign-off
+# stat_valid left its gate straight on the pin. The port buffers are held as
+# they are, so that hold repair cannot turn them into delay cells, which sign-off
 # does not count as buffers.
 set before [dict create]
 foreach inst [$block getInsts] {
