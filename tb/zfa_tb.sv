@@ -1290,6 +1290,143 @@ module zfa_tb;
     check_counters();
   endtask
 
+  // Each frame of the case is one block, sent alone into an idle design
+  // with the egress always ready. The first block is empty, and every
+  // other block's coding time is taken as the growth, over the empty
+  // block's, of the time from its last ingress beat to its out_tlast, less
+  // the growth of its drain. The drain sends one chunk a cycle: each
+  // section header and the jump table is a chunk, and so is every row of
+  // up to 32 bytes of the tree, the literals and the sequence bitstream.
+  // Coding must stay within max(L/4, S) + 64 cycles, or max(L/32, S) + 64
+  // with raw literals.
+  task automatic test_block_time();
+    logic [511:0] descriptor;
+    byte unsigned bytes [$];
+    int           start;
+    int           stop;
+    int           egress_start;
+    int           egress_stop;
+    int           mode;
+    int           literals;
+    int           sequences;
+    int           tree;
+    int           body;
+    int           header;
+    int           section;
+    int           streams;
+    int           literal_data;
+    int           sequence_data;
+    int           chunks;
+    int           bound;
+    int           coding;
+    int           empty_time;
+    longint       last_beat;
+    longint       took;
+
+    // The case starts on lane 0 with the counters clear, also after another case
+    assert_core_reset();
+    wait_cycles(50);
+    release_core_reset();
+    wait_cycles(50);
+
+    load_case(pick_case("block_time"));
+    reset_checker();
+    ingress_space   = 1'b1;
+    ingress_stop    = 0;
+    ingress_enable  = 1'b1;
+    ingress_restart = 1'b1;
+    @(negedge clk);
+    progress_cycle = cycle;
+
+    start        = 0;
+    egress_start = 0;
+    empty_time   = 0;
+    for (int frame = 0; frame < patch_total; frame++) begin
+      // Block bounds and the frame's bytes
+      stop = start;
+      while (stop < ingress_total - 1 && !ingress_beats[stop][520])
+        stop = stop + 1;
+      descriptor = ingress_beats[start][511:0];
+      if (ingress_beats[start][517:515] != 3'd0 || !descriptor[16] || !descriptor[17] || !ingress_beats[stop][520]) begin
+        fail($sformatf("case %s: frame %0d is not one block whose beats follow each other", case_name, frame));
+        break;
+      end
+      bytes.delete();
+      egress_stop = egress_start;
+      forever begin
+        for (int index = 0; index < 64; index++)
+          if (egress_beats[egress_stop][512 + index])
+            bytes.push_back(egress_beats[egress_stop][8*index +: 8]);
+        if (egress_beats[egress_stop][576] || egress_stop == egress_total - 1)
+          break;
+        egress_stop = egress_stop + 1;
+      end
+      mode      = int'(descriptor[19:18]);
+      literals  = int'(descriptor[60:48]);
+      sequences = int'(descriptor[73:64]);
+      tree      = mode == 2 ? int'(descriptor[87:80]) : 0;
+      body      = bytes.size() - 14 - 3 - 4;
+
+      // Literal section from its header (RFC 8878, section 3.1.1.3.1.1)
+      if (bytes[17][1:0] == 2'd0) begin
+        case (bytes[17][3:2])
+          2'd1:    begin header = 2; section = (bytes[17] >> 4) + (int'(bytes[18]) << 4); end
+          2'd3:    begin header = 3; section = (bytes[17] >> 4) + (int'(bytes[18]) << 4) + (int'(bytes[19]) << 12); end
+          default: begin header = 1; section = bytes[17] >> 3; end
+        endcase
+        streams      = 0;
+        literal_data = section;
+      end else begin
+        case (bytes[17][3:2])
+          2'd2:    begin header = 4; section = (int'(bytes[19]) >> 2) + (int'(bytes[20]) << 6); end
+          2'd3:    begin header = 5; section = (int'(bytes[19]) >> 6) + (int'(bytes[20]) << 2) + (int'(bytes[21]) << 10); end
+          default: begin header = 3; section = (int'(bytes[18]) >> 6) + (int'(bytes[19]) << 2); end
+        endcase
+        streams      = bytes[17][3:2] == 2'd0 ? 1 : 4;
+        literal_data = section - tree - (streams == 4 ? 6 : 0);
+      end
+      sequence_data = body - header - section - (sequences == 0 ? 1 : sequences < 128 ? 2 : 3);
+      chunks = 2 + (tree + 31) / 32 + (streams == 4 ? 1 : 0) + (literal_data + 31) / 32 + (sequence_data + 31) / 32;
+      if (mode == 0)
+        bound = ((literals + 31) / 32 > sequences ? (literals + 31) / 32 : sequences) + 64;
+      else
+        bound = ((literals + 3) / 4 > sequences ? (literals + 3) / 4 : sequences) + 64;
+
+      // One block in flight
+      ingress_stop = stop + 1;
+      while (ingress_accepted <= stop)
+        @(negedge clk);
+      last_beat = last_ingress_cycle;
+      while (frames_done <= frame || patch_count <= frame)
+        @(negedge clk);
+      took = last_egress_cycle - last_beat;
+
+      if (frame == 0) begin
+        if (literals != 0 || sequences != 0)
+          fail($sformatf("case %s: frame 0 has L %0d and S %0d, not an empty block", case_name, literals, sequences));
+        empty_time = int'(took) - chunks;
+        $display("block time: empty block, %0d cycles from the last beat to out_tlast, %0d chunks", took, chunks);
+      end else begin
+        coding = int'(took) - chunks - empty_time;
+        $display("block time: frame %0d %s L %0d S %0d, body %0d bytes in %0d chunks, %0d cycles from the last beat to out_tlast, coding %0d cycles, bound %0d",
+                 frame, mode == 0 ? "raw" : mode == 2 ? "compressed" : "repeat", literals, sequences, body, chunks, took,
+                 coding, bound);
+        if (coding > bound)
+          fail($sformatf("frame %0d (L %0d, S %0d) was coded in %0d cycles against max(L/%0d, S) + 64 = %0d",
+                         frame, literals, sequences, coding, mode == 0 ? 32 : 4, bound));
+      end
+
+      start        = stop + 1;
+      egress_start = egress_stop + 1;
+    end
+
+    ingress_stop  = MAX_INGRESS;
+    ingress_space = 1'b0;
+    wait_case_done();
+    quiet_after_case();
+    check_counters();
+  endtask
+
   // Counts above the regions: the lane takes every beat that they call
   // for, sets DESC alone and codes the first 4,096 literals raw
   task automatic test_descriptor_counts();
@@ -1367,7 +1504,8 @@ module zfa_tb;
       "core_reset":        test_core_reset();
       "apb_reset":         test_apb_reset();
       "regs":              test_regs();
-      "lone":              test_lone();
+      "lone":              begin test_lone(); test_block_time(); end
+      "block_time":        test_block_time();
       "descriptor_counts": test_descriptor_counts();
       "far":               test_far();
       "workload":          test_throughput("workload", "bytes_per_cycle");

@@ -158,6 +158,35 @@ def case_lone(cluster):
                                  source=source, burst=True)])
 
 
+def case_block_time(cluster):
+    rng = cluster.rng
+    source = entropy_source(rng, 5.0, 256)
+
+    # One block a frame, sent whole: an empty block, then raw and compressed
+    # shapes. Literal lengths are random cuts with the first at least one,
+    # and match lengths take the rest of the 4,096 bytes at three or more.
+    shapes = [
+        ("raw", 0, 0),
+        ("raw", 1, 512), ("raw", 2560, 512), ("raw", 2048, 512), ("raw", 2560, 0),
+        ("raw", 2560, 80), ("raw", 3712, 128), ("raw", 4093, 1),
+        ("compressed", 4096, 0), ("compressed", 2048, 512), ("compressed", 2560, 512),
+        ("compressed", 1024, 512),
+    ]
+    for mode, literal_count, sequence_count in shapes:
+        literal_lengths = []
+        match_lengths = []
+        if sequence_count:
+            cuts = sorted(rng.randint(0, literal_count - 1) for _ in range(sequence_count - 1))
+            literal_lengths = [high - low for low, high in zip([0] + cuts, cuts + [literal_count - 1])]
+            literal_lengths[0] += 1
+            spare = 4096 - literal_count - 3 * sequence_count
+            cuts = sorted(rng.randint(0, spare) for _ in range(sequence_count - 1))
+            match_lengths = [3 + high - low for low, high in zip([0] + cuts, cuts + [spare])]
+        cluster.frame([BlockSpec(literal_count=literal_count, sequence_count=sequence_count,
+                                 literal_lengths=literal_lengths, match_lengths=match_lengths,
+                                 mode=mode, source=source, burst=True)])
+
+
 def case_far(cluster):
     rng = cluster.rng
     source = entropy_source(rng, 6.0, 128)
@@ -224,6 +253,7 @@ CASES = {
     "allfinish": case_allfinish,
     "burst": case_burst,
     "lone": case_lone,
+    "block_time": case_block_time,
     "far": case_far,
     "tables": case_tables,
     "small": case_small,
