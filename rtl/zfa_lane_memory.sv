@@ -69,41 +69,56 @@ module zfa_lane_memory (
 );
 
   // ------------------------------------------------------------------
-  // Row copy sequencer
+  // Row copy reads
   // ------------------------------------------------------------------
 
-  logic         copy_active;
-  logic [7:0]   copy_read_row;
-  logic [7:0]   copy_write_row;
-  logic [7:0]   copy_left;
-  logic         copy_read;
-  logic         copy_write;
-  logic         copy_last_captured;
-  logic         copy_last_write;
-  logic [255:0] copy_data;
-  logic         copy_rvalid_q;
+  localparam int COPY_ENTRIES = 3;
 
-  // Copies take the bank port first, so that each row read is written two
-  // edges later without a buffer.
-  assign copy_read = copy_active && !(wr_valid && wr_bank == code_bank);
+  logic       copy_active;
+  logic [7:0] copy_read_row;
+  logic [7:0] copy_left;
+  logic [1:0] copy_limit;
+  logic       copy_room;
+  logic       copy_read;
+  logic       copy_rvalid_q;
+  logic       copy_busy;
+  logic       copy_finished;
+  logic [1:0] copy_held [2];
+  logic [1:0] copy_write;
+
+  // A copy reads only when its buffer has an entry for the row by the
+  // time the row arrives, whatever the writes do until then.
+  assign copy_limit = copy_rvalid_q ? 2'(COPY_ENTRIES - 1) : 2'(COPY_ENTRIES);
+  assign copy_room  = copy_held[0] < copy_limit && copy_held[1] < copy_limit;
+
+  // The coders' reads come first, and a copy takes the cycles they leave
+  assign copy_read = copy_active && copy_room && !(wr_valid && wr_bank == code_bank)
+                  && !lit_req && !seq_req;
+
+  // Done follows the cycle of the last write
+  assign copy_finished = copy_busy && !copy_active && !copy_rvalid_q
+                      && copy_held[0] == 2'(copy_write[0]) && copy_held[1] == 2'(copy_write[1]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      copy_active        <= 1'b0;
-      copy_write         <= 1'b0;
-      copy_last_captured <= 1'b0;
-      copy_last_write    <= 1'b0;
-      copy_done          <= 1'b0;
+      copy_active   <= 1'b0;
+      copy_busy     <= 1'b0;
+      copy_rvalid_q <= 1'b0;
+      copy_done     <= 1'b0;
     end else begin
       if (copy_start) begin
         copy_active <= copy_rows != 8'd0;
-      end else if (copy_read && copy_left == 8'd1) begin
-        copy_active <= 1'b0;
+        copy_busy   <= copy_rows != 8'd0;
+      end else begin
+        if (copy_read && copy_left == 8'd1) begin
+          copy_active <= 1'b0;
+        end
+        if (copy_finished) begin
+          copy_busy <= 1'b0;
+        end
       end
-      copy_last_captured <= copy_read && copy_left == 8'd1;
-      copy_write         <= copy_rvalid_q;
-      copy_last_write    <= copy_last_captured;
-      copy_done          <= copy_last_write || (copy_start && copy_rows == 8'd0);
+      copy_rvalid_q <= copy_read;
+      copy_done     <= copy_finished || (copy_start && copy_rows == 8'd0);
     end
   end
 
@@ -114,11 +129,6 @@ module zfa_lane_memory (
     end else if (copy_read) begin
       copy_read_row <= copy_read_row + 8'd1;
       copy_left     <= copy_left - 8'd1;
-    end
-    if (copy_start) begin
-      copy_write_row <= copy_target;
-    end else if (copy_write) begin
-      copy_write_row <= copy_write_row + 8'd1;
     end
   end
 
@@ -140,7 +150,7 @@ module zfa_lane_memory (
   always_comb begin
     lit_gnt = 1'b0;
     seq_gnt = 1'b0;
-    if (!bank_blocked && !copy_active) begin
+    if (!bank_blocked) begin
       if (lit_req && seq_req) begin
         lit_gnt = !read_priority;
         seq_gnt = read_priority;
@@ -151,14 +161,17 @@ module zfa_lane_memory (
     end
   end
 
+  // The row follows the requests alone. A write to the coding bank takes
+  // the address itself, so the ingress stays out of this select.
+  assign read_valid = copy_read || lit_gnt || seq_gnt;
+
   always_comb begin
-    read_valid = copy_read || lit_gnt || seq_gnt;
-    if (copy_active) begin
-      read_row = copy_read_row;
-    end else if (lit_gnt) begin
+    if (lit_req && !(seq_req && read_priority)) begin
       read_row = {1'b0, lit_row};
-    end else begin
+    end else if (seq_req) begin
       read_row = {1'b1, seq_row};
+    end else begin
+      read_row = copy_read_row;
     end
   end
 
@@ -167,14 +180,12 @@ module zfa_lane_memory (
       read_priority <= 1'b0;
       lit_rvalid_q  <= 1'b0;
       seq_rvalid_q  <= 1'b0;
-      copy_rvalid_q <= 1'b0;
     end else begin
-      if (lit_req && seq_req && !bank_blocked && !copy_active) begin
+      if (lit_req && seq_req && !bank_blocked) begin
         read_priority <= !read_priority;
       end
-      lit_rvalid_q  <= lit_gnt;
-      seq_rvalid_q  <= seq_gnt;
-      copy_rvalid_q <= copy_read;
+      lit_rvalid_q <= lit_gnt;
+      seq_rvalid_q <= seq_gnt;
     end
   end
 
@@ -190,12 +201,6 @@ module zfa_lane_memory (
   assign bank_read_data = code_bank_read ? bank1_read_data : bank0_read_data;
   assign lit_data       = bank_read_data;
   assign seq_data       = bank_read_data;
-
-  always_ff @(posedge clk) begin
-    if (copy_rvalid_q) begin
-      copy_data <= bank_read_data;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Bank ports
@@ -220,17 +225,65 @@ module zfa_lane_memory (
   assign bank1_write_data = wr_data;
 
   // ------------------------------------------------------------------
+  // Row copy buffer
+  // ------------------------------------------------------------------
+
+  // Each macro writes its half of the buffered rows on its own, in the
+  // cycles that the packers leave it, so a copy never holds up a packer.
+  logic [255:0] copy_buffer [COPY_ENTRIES];
+  logic [1:0]   copy_fill;
+  logic [1:0]   copy_next [2];
+  logic [7:0]   copy_write_row [2];
+
+  always_ff @(posedge clk) begin
+    if (copy_rvalid_q) begin
+      copy_buffer[copy_fill] <= bank_read_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_fill <= 2'd0;
+      for (int macro = 0; macro < 2; macro++) begin
+        copy_next[macro] <= 2'd0;
+        copy_held[macro] <= 2'd0;
+      end
+    end else begin
+      if (copy_rvalid_q) begin
+        copy_fill <= copy_fill == 2'(COPY_ENTRIES - 1) ? 2'd0 : copy_fill + 2'd1;
+      end
+      for (int macro = 0; macro < 2; macro++) begin
+        if (copy_write[macro]) begin
+          copy_next[macro] <= copy_next[macro] == 2'(COPY_ENTRIES - 1) ? 2'd0 : copy_next[macro] + 2'd1;
+        end
+        copy_held[macro] <= copy_held[macro] + 2'(copy_rvalid_q) - 2'(copy_write[macro]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 2; macro++) begin
+      if (copy_start) begin
+        copy_write_row[macro] <= copy_target;
+      end else if (copy_write[macro]) begin
+        copy_write_row[macro] <= copy_write_row[macro] + 8'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
   // Output memory ports
   // ------------------------------------------------------------------
 
   // The drain reads only after the last write of its block and the next
   // block writes only after the last drain read, so the drain never meets
-  // a write. Copies come before the packers, which wait on wr_ready.
+  // a write.
   logic [1:0] write_priority;
   logic [1:0] literal_hit;
   logic [1:0] sequence_hit;
   logic [1:0] literal_grant;
   logic [1:0] sequence_grant;
+  logic [1:0] sequence_first;
 
   assign literal_hit  = {literal_wr_valid && literal_wr_addr[0], literal_wr_valid && !literal_wr_addr[0]};
   assign sequence_hit = {sequence_wr_valid && sequence_wr_addr[0], sequence_wr_valid && !sequence_wr_addr[0]};
@@ -239,7 +292,7 @@ module zfa_lane_memory (
     for (int macro = 0; macro < 2; macro++) begin
       literal_grant[macro]  = 1'b0;
       sequence_grant[macro] = 1'b0;
-      if (!drain_rd_valid && !copy_write) begin
+      if (!drain_rd_valid) begin
         if (literal_hit[macro] && sequence_hit[macro]) begin
           literal_grant[macro]  = !write_priority[macro];
           sequence_grant[macro] = write_priority[macro];
@@ -248,6 +301,9 @@ module zfa_lane_memory (
           sequence_grant[macro] = sequence_hit[macro];
         end
       end
+      copy_write[macro] = copy_held[macro] != 2'd0 && !drain_rd_valid
+                       && !literal_hit[macro] && !sequence_hit[macro];
+      sequence_first[macro] = sequence_hit[macro] && !(literal_hit[macro] && !write_priority[macro]);
     end
   end
 
@@ -268,28 +324,34 @@ module zfa_lane_memory (
     end
   end
 
+  // Write data follows the packers' requests alone, so the drain stays out
+  // of its select
   always_comb begin
     for (int macro = 0; macro < 2; macro++) begin
-      if (drain_rd_valid) begin
-        out_enable[macro]             = 1'b1;
-        out_write[macro]              = 1'b0;
-        out_address[8*macro +: 8]     = drain_rd_row;
-        out_write_data[128*macro +: 128] = copy_data[128*macro +: 128];
-      end else if (copy_write) begin
-        out_enable[macro]             = 1'b1;
-        out_write[macro]              = 1'b1;
-        out_address[8*macro +: 8]     = copy_write_row;
-        out_write_data[128*macro +: 128] = copy_data[128*macro +: 128];
-      end else if (sequence_grant[macro]) begin
-        out_enable[macro]             = 1'b1;
-        out_write[macro]              = 1'b1;
-        out_address[8*macro +: 8]     = sequence_wr_addr[8:1];
+      if (sequence_first[macro]) begin
         out_write_data[128*macro +: 128] = sequence_wr_data;
-      end else begin
-        out_enable[macro]             = literal_grant[macro];
-        out_write[macro]              = literal_grant[macro];
-        out_address[8*macro +: 8]     = literal_wr_addr[8:1];
+      end else if (literal_hit[macro]) begin
         out_write_data[128*macro +: 128] = literal_wr_data;
+      end else begin
+        out_write_data[128*macro +: 128] = copy_buffer[copy_next[macro]][128*macro +: 128];
+      end
+
+      if (drain_rd_valid) begin
+        out_enable[macro]         = 1'b1;
+        out_write[macro]          = 1'b0;
+        out_address[8*macro +: 8] = drain_rd_row;
+      end else if (sequence_grant[macro]) begin
+        out_enable[macro]         = 1'b1;
+        out_write[macro]          = 1'b1;
+        out_address[8*macro +: 8] = sequence_wr_addr[8:1];
+      end else if (literal_grant[macro]) begin
+        out_enable[macro]         = 1'b1;
+        out_write[macro]          = 1'b1;
+        out_address[8*macro +: 8] = literal_wr_addr[8:1];
+      end else begin
+        out_enable[macro]         = copy_write[macro];
+        out_write[macro]          = copy_write[macro];
+        out_address[8*macro +: 8] = copy_write_row[macro];
       end
     end
   end
