@@ -144,7 +144,6 @@ module zfa_lane_control (
 
   typedef enum logic [1:0] {
     LITERAL_IDLE,
-    LITERAL_TREE,
     LITERAL_COPY,
     LITERAL_HUFFMAN
   } literal_state_t;
@@ -157,6 +156,7 @@ module zfa_lane_control (
   logic        literal_finished;
   logic        sequence_finished;
   logic        huffman_seen;
+  logic        copy_seen;
   logic        literal_pack_seen;
   logic        sequence_seen;
   logic        sequence_pack_seen;
@@ -185,6 +185,7 @@ module zfa_lane_control (
       literal_finished    <= 1'b0;
       sequence_finished   <= 1'b0;
       huffman_seen        <= 1'b0;
+      copy_seen           <= 1'b0;
       literal_pack_seen   <= 1'b0;
       sequence_seen       <= 1'b0;
       sequence_pack_seen  <= 1'b0;
@@ -212,6 +213,7 @@ module zfa_lane_control (
             code_state         <= CODE_RUN;
             out_free           <= 1'b0;
             huffman_seen       <= 1'b0;
+            copy_seen          <= bank_mode[code_bank] != MODE_COMPRESSED;
             literal_pack_seen  <= 1'b0;
             sequence_seen      <= 1'b0;
             sequence_pack_seen <= 1'b0;
@@ -221,9 +223,11 @@ module zfa_lane_control (
               literal_finished <= 1'b0;
               copy_start       <= 1'b1;
             end else if (bank_mode[code_bank] == MODE_COMPRESSED) begin
-              literal_state    <= LITERAL_TREE;
-              literal_finished <= 1'b0;
-              copy_start       <= 1'b1;
+              literal_state      <= LITERAL_HUFFMAN;
+              literal_finished   <= 1'b0;
+              copy_start         <= 1'b1;
+              huffman_start      <= 1'b1;
+              literal_pack_start <= 1'b1;
             end else begin
               literal_state      <= LITERAL_HUFFMAN;
               literal_finished   <= 1'b0;
@@ -239,13 +243,6 @@ module zfa_lane_control (
 
         CODE_RUN: begin
           case (literal_state)
-            LITERAL_TREE: begin
-              if (copy_done) begin
-                literal_state      <= LITERAL_HUFFMAN;
-                huffman_start      <= 1'b1;
-                literal_pack_start <= 1'b1;
-              end
-            end
             LITERAL_COPY: begin
               if (copy_done) begin
                 literal_state    <= LITERAL_IDLE;
@@ -259,7 +256,11 @@ module zfa_lane_control (
               if (literal_pack_done) begin
                 literal_pack_seen <= 1'b1;
               end
-              if ((huffman_seen || huffman_done) && (literal_pack_seen || literal_pack_done)) begin
+              if (copy_done) begin
+                copy_seen <= 1'b1;
+              end
+              if ((huffman_seen || huffman_done) && (literal_pack_seen || literal_pack_done)
+                  && (copy_seen || copy_done)) begin
                 literal_state    <= LITERAL_IDLE;
                 literal_finished <= 1'b1;
               end
