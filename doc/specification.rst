@@ -180,8 +180,9 @@ Literals and sequences are coded at the same time from the same bank.
 and each stream last literal first. Each of the four literals reads its
 own table copy. With fewer than six literals it codes one stream with the
 same table, and a block without literals gets an empty raw section. Raw
-literals are copied from the bank into the output memory at 32 bytes a
-cycle. ``zfa_lane_sequence`` reads the sequences last first, one a cycle.
+literals are copied from the bank into the output memory at 32 bytes in
+every cycle that the coders leave the bank's port free.
+``zfa_lane_sequence`` reads the sequences last first, one a cycle.
 It starts the three states from the last sequence, updates the offset,
 match length and literal length states for each earlier one, and ends by
 writing the match length, offset and literal length states.
