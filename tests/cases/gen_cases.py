@@ -79,7 +79,7 @@ def case_edges(cluster):
     # blocks 0 to LANES-1 each bring a table, the next on lane 0 repeats the last one's
     align_to_lane_zero(cluster, text)
     specs = []
-    for lane in range(LANES):
+    for lane in range(cluster.lanes):
         alphabet = rng.sample(range(256), 6 + 3 * lane)
         specs.append(BlockSpec(size=1024, source=uniform_source(alphabet), mode="compressed",
                                literal_fraction=0.8))
@@ -102,7 +102,7 @@ def case_edges(cluster):
     ]
     specs = []
     for lengths in shapes:
-        for _ in range(LANES):
+        for _ in range(cluster.lanes):
             specs.append(BlockSpec(literal_count=sum(lengths), sequence_count=len(lengths),
                                    literal_lengths=lengths, match_lengths=[3] * len(lengths),
                                    source=skewed))
@@ -134,7 +134,7 @@ def case_allfinish(cluster):
         literal_lengths=[6] * 200, match_lengths=[14] * 200, source=source,
     )
     for _ in range(2):
-        cluster.frame([BlockSpec(mode="compressed", **shape) for _ in range(LANES)])
+        cluster.frame([BlockSpec(mode="compressed", **shape) for _ in range(cluster.lanes)])
 
 
 def case_burst(cluster):
@@ -150,10 +150,10 @@ def case_lone(cluster):
     source = entropy_source(rng, 5.0, 256)
 
     # one block a frame, sent whole, so that each lane codes it alone
-    for _ in range(LANES):
+    for _ in range(cluster.lanes):
         cluster.frame([BlockSpec(literal_count=1, sequence_count=512, literal_lengths=[1] + [0] * 511,
                                  match_lengths=[8] * 511 + [7], source=source, burst=True)])
-    for _ in range(LANES):
+    for _ in range(cluster.lanes):
         cluster.frame([BlockSpec(literal_count=4096, sequence_count=0, mode="compressed",
                                  source=source, burst=True)])
 
@@ -177,7 +177,7 @@ def case_tables(cluster):
     # Faulty compressed descriptors, T of 0, with their code lengths. The
     # lanes code them raw and must build no table from those lengths.
     plans, _ = cluster.frame([BlockSpec(literal_count=64, sequence_count=0, mode="raw", source=first)
-                              for _ in range(LANES)])
+                              for _ in range(cluster.lanes)])
     for plan in plans:
         histogram = [0] * 256
         for symbol in plan.literals:
@@ -190,8 +190,8 @@ def case_tables(cluster):
     # Raw blocks in the other banks, then compressed blocks back in the
     # faulty blocks' banks while their builds would still run
     cluster.frame([BlockSpec(literal_count=20, sequence_count=0, mode="raw", source=first)
-                   for _ in range(LANES)])
-    cluster.frame([BlockSpec(size=600, source=second, mode="compressed") for _ in range(LANES)])
+                   for _ in range(cluster.lanes)])
+    cluster.frame([BlockSpec(size=600, source=second, mode="compressed") for _ in range(cluster.lanes)])
 
 
 def case_small(cluster):
@@ -246,17 +246,17 @@ def window_bytes(descriptor):
     return base + (base >> 3) * (descriptor & 7)
 
 
-def build(name):
+def build(name, lanes=LANES):
     rng = random.Random(SEED ^ zlib.crc32(name.encode()))
     window = WINDOWS.get(name, DEFAULT_WINDOW)
-    cluster = Cluster(rng, lanes=LANES, window_size=window_bytes(window))
+    cluster = Cluster(rng, lanes=lanes, window_size=window_bytes(window))
     CASES[name](cluster)
     plans = [plan for _, _, frame_plans in cluster.frames for plan in frame_plans]
     for plan in plans:
         if not plan.descriptor.has_error():
             check_tree(plan)
-    beats = schedule(plans, LANES)
-    result = assemble(beats, lanes=LANES, window=window)
+    beats = schedule(plans, lanes)
+    result = assemble(beats, lanes=lanes, window=window)
     if result.errors != ERRORS.get(name, 0):
         raise AssertionError(f"{name}: model raised error flags {result.errors:#x}")
     contents = [(number, content) for number, content, _ in cluster.frames]
@@ -296,7 +296,7 @@ def facts(name, cluster, plans, beats, result):
     ]
     return {
         "case": name,
-        "lanes": LANES,
+        "lanes": cluster.lanes,
         "window": WINDOWS.get(name, DEFAULT_WINDOW),
         "ingress_beats": len(beats),
         "egress_beats": len(result.egress),
@@ -324,11 +324,15 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", type=Path, default=HERE)
     parser.add_argument("--check", action="store_true", help="compare with the files on disk")
+    parser.add_argument("--lanes", type=int, choices=range(6, 9), default=LANES,
+                        help="lane count of the design that runs the cases")
     arguments = parser.parse_args()
+    if arguments.lanes != LANES and arguments.out == HERE:
+        parser.error("cases for another lane count go to a folder of their own (--out)")
 
     status = 0
     for name in arguments.cases:
-        cluster, plans, beats, result = build(name)
+        cluster, plans, beats, result = build(name, arguments.lanes)
         record = facts(name, cluster, plans, beats, result)
         files = hex_files(beats, result, record["content_bytes"])
         files["blocks.json"] = json.dumps(record, indent=1) + "\n"
