@@ -1315,6 +1315,103 @@ module zfa_tb;
     run_whole_case(pick_case("far"));
   endtask
 
+  // Each round of the case is one one-block frame for each lane, coded
+  // while out_tready is held low and then drained back to back. From the
+  // last beat of one frame to the last beat of the next, a frame may take
+  // its frame header piece, D = ceil(B/32) + 1 cycles for its body of B
+  // bytes, and its checksum piece. A round's first frame is not timed,
+  // because part of it waits ahead of the egress when out_tready rises.
+  // The test starts from a core reset, so that it can follow another test
+  // in the same run.
+  localparam int DRAIN_CODING_CYCLES = 2000;
+
+  task automatic test_drain_cycles();
+    int     bodies [$];
+    int     block_ends [$];
+    longint ends [$];
+    int     open_block [8];
+    int     frame_bytes;
+    int     stop;
+    int     rounds;
+    int     bound;
+    longint took;
+
+    assert_core_reset();
+    wait_cycles(50);
+    release_core_reset();
+    wait_cycles(50);
+
+    load_case(pick_case("drain"));
+    reset_checker();
+    rounds = patch_total / lanes;
+    if (rounds == 0 || patch_total % lanes != 0 || blocks_expected != patch_total)
+      fail($sformatf("case %s: %0d frames of %0d blocks are not rounds of one-block frames on %0d lanes",
+                     case_name, patch_total, blocks_expected, lanes));
+
+    // Body of every frame, less frame header, block header and checksum
+    frame_bytes = 0;
+    for (int index = 0; index < egress_total; index++) begin
+      frame_bytes = frame_bytes + $countones(egress_beats[index][575:512]);
+      if (egress_beats[index][576]) begin
+        bodies.push_back(frame_bytes - 14 - 3 - 4);
+        frame_bytes = 0;
+      end
+    end
+
+    // Beat after the last of each block, which may come after beats of later blocks
+    for (int index = 0; index < ingress_total; index++) begin
+      if (ingress_beats[index][517:515] == 3'd0) begin
+        open_block[ingress_beats[index][514:512]] = block_ends.size();
+        block_ends.push_back(0);
+      end
+      if (ingress_beats[index][520])
+        block_ends[open_block[ingress_beats[index][514:512]]] = index + 1;
+    end
+
+    egress_ready_mode = 2;
+    ingress_stop      = 0;
+    ingress_enable    = 1'b1;
+    ingress_restart   = 1'b1;
+    @(negedge clk);
+    progress_cycle = cycle;
+
+    stop = 0;
+    for (int round = 0; round < rounds; round++) begin
+      for (int block = round * lanes; block < (round + 1) * lanes; block++)
+        if (block < block_ends.size() && block_ends[block] > stop)
+          stop = block_ends[block];
+
+      egress_ready_mode = 2;
+      ingress_stop      = stop;
+      while (ingress_accepted < stop)
+        @(negedge clk);
+      wait_cycles(DRAIN_CODING_CYCLES);
+      progress_cycle = cycle;
+
+      egress_ready_mode = 0;
+      while (frames_done < (round + 1) * lanes) begin
+        @(negedge clk);
+        if (frames_done > ends.size())
+          ends.push_back(last_egress_cycle);
+      end
+
+      for (int frame = round * lanes + 1; frame < (round + 1) * lanes; frame++) begin
+        bound = 1 + (bodies[frame] + 31) / 32 + 1 + 1;
+        took  = ends[frame] - ends[frame - 1];
+        $display("drain frame %0d: body %0d bytes, %0d cycles after the frame before, bound %0d",
+                 frame, bodies[frame], took, bound);
+        if (took > longint'(bound))
+          fail($sformatf("drain frame %0d (body %0d bytes) took %0d cycles against a bound of %0d",
+                         frame, bodies[frame], took, bound));
+      end
+    end
+
+    ingress_stop = MAX_INGRESS;
+    wait_case_done();
+    quiet_after_case();
+    check_counters();
+  endtask
+
   // A faulty compressed descriptor with T above 128 calls for up to four
   // tree beats, which its lane must all take in order
   task automatic test_throughput(input string name, input string figure);
@@ -1370,6 +1467,9 @@ module zfa_tb;
       "lone":              test_lone();
       "descriptor_counts": test_descriptor_counts();
       "far":               test_far();
+      "drain_cycles":      test_drain_cycles();
+      // Two tests in one run, as the bench takes twelve runs at most
+      "lone,drain_cycles": begin test_lone(); test_drain_cycles(); end
       "workload":          test_throughput("workload", "bytes_per_cycle");
       "incompressible":    test_throughput("incompressible", "incompressible_bytes_per_cycle");
       default:             fail($sformatf("unknown test %s", test_name));

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import copy
 import json
 import random
 import sys
@@ -21,7 +22,7 @@ from model.cluster import (  # noqa: E402
     MODE_NAMES, BlockSpec, Cluster, block_beats, check_tree, entropy_source,
     limited_lengths, schedule, uniform_source,
 )
-from model.block import literal_section  # noqa: E402
+from model.block import block_body, literal_section  # noqa: E402
 from model.reference import check_frames  # noqa: E402
 
 SEED = 8878
@@ -202,6 +203,65 @@ def case_small(cluster):
     cluster.frame([BlockSpec(literal_count=6, sequence_count=0, mode="raw", source=source)])
 
 
+def body_size(plan):
+    return len(block_body(plan.mode, plan.literals, plan.sequences, plan.lengths, plan.tree).body)
+
+
+def planned_frame(cluster, spec_of, first, accept, wanted):
+    """A one-block frame of the first size from first up whose plan accept takes."""
+    for size in range(first, first + 400):
+        trial = copy.deepcopy(cluster)
+        plans, _ = trial.frame([spec_of(size)])
+        if accept(plans[0]):
+            plans, _ = cluster.frame([spec_of(size)])
+            assert accept(plans[0])
+            return
+    raise ValueError(f"no size from {first} gives {wanted}")
+
+
+def sized_frame(cluster, spec_of, first, residues):
+    planned_frame(cluster, spec_of, first, lambda plan: body_size(plan) % 32 in residues,
+                  f"a body that ends at {sorted(residues)} mod 32")
+
+
+def three_chunk_end(plan):
+    """Compressed literals without sequences whose last row, behind the jump
+    table and ahead of the zero sequence section header, reaches a third chunk."""
+    section, _ = literal_section(plan.mode, plan.literals, plan.lengths, plan.tree)
+    tree = len(plan.tree)
+    streams = len(section) - 4 - tree - 6
+    end = (4 + tree) % 32 + 6 + streams + 1
+    return (plan.mode == MODE_COMPRESSED and not plan.sequences and len(plan.literals) >= 6
+            and 0 < streams <= 32 and end > 64 and end % 32 != 0)
+
+
+def case_drain(cluster):
+    rng = cluster.rng
+    text = entropy_source(rng, 5.0, 100)
+    random_bytes = uniform_source(range(256))
+    residues = [{31}, {0}, {1}, {30}, {2}, {0}, {31}, {1}]
+
+    # one round of one-block frames for each literal form, a frame for each lane,
+    # with bodies just under, at and just over multiples of 32
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda count: BlockSpec(literal_count=count, sequence_count=0, mode="raw",
+                                                     source=random_bytes),
+                    60 + 97 * lane, residues[lane])
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda size: BlockSpec(size=size, literal_fraction=0.5, mode="raw",
+                                                    source=random_bytes),
+                    300 + 131 * lane, residues[lane])
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda size: BlockSpec(size=size, mode="compressed", source=text),
+                    500 + 149 * lane, residues[lane])
+
+    # compressed literals without sequences, each body ending in three chunks from one row
+    for _ in range(cluster.lanes):
+        planned_frame(cluster, lambda count: BlockSpec(literal_count=count, sequence_count=0, mode="compressed",
+                                                       source=text),
+                      6, three_chunk_end, "a last row that reaches a third chunk")
+
+
 def workload(cluster, source):
     for _ in range(6):
         cluster.frame([
@@ -229,6 +289,7 @@ CASES = {
     "small": case_small,
     "workload": case_workload,
     "incompressible": case_incompressible,
+    "drain": case_drain,
 }
 
 # Window_Descriptor of the cases that need more than the reset window,
