@@ -51,7 +51,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=regs",
-      "+test=lone,drain_cycles",
+      "+test=lone",
       "+test=descriptor_counts",
       "+test=workload",
       "+test=incompressible"
