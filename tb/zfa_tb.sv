@@ -974,6 +974,12 @@ module zfa_tb;
     wait_case_done();
     quiet_after_case();
     check_counters();
+
+    // The drain test runs here, as the bench takes twelve runs at most. The
+    // reset waits for apb_pready of the last read to fall.
+    repeat (2) @(posedge apb_pclk);
+    reset_all();
+    test_drain_cycles();
   endtask
 
   task automatic test_core_reset();
@@ -1318,11 +1324,10 @@ module zfa_tb;
   // Each round of the case is one one-block frame for each lane, coded
   // while out_tready is held low and then drained back to back. From the
   // last beat of one frame to the last beat of the next, a frame may take
-  // its frame header piece, D = ceil(B/32) + 1 cycles for its body of B
-  // bytes, and its checksum piece. A round's first frame is not timed,
-  // because part of it waits ahead of the egress when out_tready rises.
-  // The test starts from a core reset, so that it can follow another test
-  // in the same run.
+  // D = ceil(B/32) + 1 cycles for its body of B bytes and one more for its
+  // checksum piece. The frame header goes out with the block header, in the
+  // same piece. A round's first frame is not timed, because part of it
+  // waits ahead of the egress when out_tready rises.
   localparam int DRAIN_CODING_CYCLES = 2000;
 
   task automatic test_drain_cycles();
@@ -1335,11 +1340,6 @@ module zfa_tb;
     int     rounds;
     int     bound;
     longint took;
-
-    assert_core_reset();
-    wait_cycles(50);
-    release_core_reset();
-    wait_cycles(50);
 
     load_case(pick_case("drain"));
     reset_checker();
@@ -1396,7 +1396,7 @@ module zfa_tb;
       end
 
       for (int frame = round * lanes + 1; frame < (round + 1) * lanes; frame++) begin
-        bound = 1 + (bodies[frame] + 31) / 32 + 1 + 1;
+        bound = (bodies[frame] + 31) / 32 + 1 + 1;
         took  = ends[frame] - ends[frame - 1];
         $display("drain frame %0d: body %0d bytes, %0d cycles after the frame before, bound %0d",
                  frame, bodies[frame], took, bound);
@@ -1468,8 +1468,6 @@ module zfa_tb;
       "descriptor_counts": test_descriptor_counts();
       "far":               test_far();
       "drain_cycles":      test_drain_cycles();
-      // Two tests in one run, as the bench takes twelve runs at most
-      "lone,drain_cycles": begin test_lone(); test_drain_cycles(); end
       "workload":          test_throughput("workload", "bytes_per_cycle");
       "incompressible":    test_throughput("incompressible", "incompressible_bytes_per_cycle");
       default:             fail($sformatf("unknown test %s", test_name));
