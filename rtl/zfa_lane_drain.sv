@@ -240,7 +240,7 @@ module zfa_lane_drain (
       default: literal_group = {32'd0, jump_table};
     endcase
 
-      // With no literal data the literal header is the raw one of 3 bytes
+    // With no literal data the literal header has 3 bytes
     if (tree_present || literal_present) begin
       sequence_group = {56'd0, sequence_header};
     end else begin
