@@ -12,8 +12,9 @@ Zstandard frames as RFC 8878 defines them. Six lanes (``LANES`` = 6) each
 code one 4 KB block at a time. The top feeds them, drains the coded blocks
 in the order in which they arrived and writes the frame around them. The
 design runs on one 1.0 GHz core clock in ASAP7, with an APB register port
-on a 100 MHz clock of its own. Its ports, beat formats and registers are
-defined in the interface specification and are not repeated here.
+on a clock of its own of up to 100 MHz. Its ports, beat formats and
+registers are defined in the interface specification and are not repeated
+here.
 
 1. Function and data flow
 =========================
@@ -160,6 +161,14 @@ interface specification, section 3.1, states. Code-length beats go to the
 table unit. Tree description, literal and sequence beats are written to the
 loading bank at the rows of section 4.1.
 
+A block that ends before all of its beats have arrived is completed by the
+lane, which writes zero rows wherever the missing beats would have been
+written and only then reports the bank loaded. Its coding therefore never
+reads rows that an earlier block left in the bank. A missing beat with rows
+to write takes two cycles and any other missing beat one. The input buffer
+waits meanwhile, at most 216 cycles when the descriptor is valid and 326
+when it sets ``ERROR.DESC``.
+
 3.3 Code tables
 ---------------
 
@@ -180,8 +189,9 @@ Literals and sequences are coded at the same time from the same bank.
 and each stream last literal first. Each of the four literals reads its
 own table copy. With fewer than six literals it codes one stream with the
 same table, and a block without literals gets an empty raw section. Raw
-literals are copied from the bank into the output memory at 32 bytes a
-cycle. ``zfa_lane_sequence`` reads the sequences last first, one a cycle.
+literals are copied from the bank into the output memory at 32 bytes in
+every cycle that the coders leave the bank's port free.
+``zfa_lane_sequence`` reads the sequences last first, one a cycle.
 It starts the three states from the last sequence, updates the offset,
 match length and literal length states for each earlier one, and ends by
 writing the match length, offset and literal length states.
@@ -212,7 +222,9 @@ region sets ``ERROR.OVERFLOW``, and the block keeps its length.
 --------------
 
 A block of L literals and S sequences takes max(L/4, S) + 64 cycles from
-the start of its coding to its last output memory write. The 64 cycles
+the start of its coding to its last output memory write. Coding starts
+once the block is loaded, the output memory is free and, for compressed
+and repeat-table literals, its code table is built. The 64 cycles
 cover the table swap, the prefetch, the packer flush and the section
 headers. Raw literals are copied at 32 bytes a cycle, so a block with a raw
 section takes max(L/32, S) + 64 cycles.
@@ -513,8 +525,10 @@ taken for the next.
 The aligner takes one piece of 1 to 64 bytes a cycle and packs the pieces
 into 64-byte beats. A frame's last beat may be partly filled, and the next
 frame starts in a new beat. The egress register slice at the pins holds
-the beat until ``out_tready``. Every piece from the framer (frame header,
-block header, checksum word) takes a cycle of its own at the aligner.
+the beat until ``out_tready``. The framer sends the frame header and the
+frame's first block header as one 17-byte piece, and every later block
+header and the checksum word as a piece of its own. Each piece takes a
+cycle of its own at the aligner.
 
 5.6 Content-size patch
 ----------------------
@@ -614,32 +628,39 @@ output passes a shared register stage in the spine and then one more
 register, one for the top's own units and one beside each lane, so the
 core's reset asserts on the second ``clk`` edge after ``rst_n`` falls and
 releases on the fourth edge after it rises, everywhere on the same edge.
-``in_tready`` rises on the fifth edge, so no beat reaches a lane that is
-still in reset. Every other flip-flop that needs a reset has a synchronous
-one, because ASAP7's scan flip-flop has none of the asynchronous kind.
-Each clock gate's enable is forced on during reset, so that the registers
-behind it see the reset.
+The three handshakes are also ANDed with the synchronizer's output and the
+spine stage, so after a pulse of any length they stay low until the
+registers behind them have been cleared. ``in_tready`` rises on the fifth
+edge, so no beat reaches a lane that is still in reset. Every other
+flip-flop that needs a reset has a synchronous one, because ASAP7's scan
+flip-flop has none of the asynchronous kind. Each clock gate's enable is
+forced on during reset, so that the registers behind it see the reset.
 
-The core answers every register request, in reset too. It serves a
-request on the third ``clk`` edge after the ``apb_pclk`` edge that samples
-the access phase (two synchronizer stages and the serving edge). If the
-core's reset is asserted at that edge, which is the case from the third
-``clk`` edge after ``rst_n`` falls to the fourth edge after it rises, the
-answer carries ``apb_pslverr``, the read data are zero and a write is
-discarded. Otherwise the access completes normally. An access whose setup
-phase starts after ``rst_n`` has risen is sampled at least one
-``apb_pclk`` period, ten ``clk`` cycles, later, so it always completes
-normally.
+The core answers every register request, in reset too. It serves a request
+on the third ``clk`` edge after the first ``apb_pclk`` edge at which
+``apb_psel`` and ``apb_penable`` are both high (two synchronizer stages
+and the serving edge). If the core's reset is asserted at that edge, which
+is the case from the third ``clk`` edge after ``rst_n`` falls to the
+fourth edge after it rises, the answer carries ``apb_pslverr``, the read
+data are zero and a write is discarded. Otherwise the access completes
+normally. An access whose setup phase starts after ``rst_n`` has risen is
+sampled at least one ``apb_pclk`` period later, which is ten ``clk``
+cycles or more at any ``apb_pclk`` rate up to 100 MHz, so it always
+completes normally.
 
 The register port also sees the core reset through a two-stage
 synchronizer in the ``apb_pclk`` domain. It uses that copy only where no
-answer can come because ``clk`` has stopped in reset. An access that has
-waited eight ``apb_pclk`` cycles then completes with ``apb_pslverr``, and
-while such a request stays unanswered a new core access completes with
-``apb_pslverr`` at once. Once the core answers the old request, accesses
-proceed as usual. A ``rst_n`` pulse of any length that clears the
-synchronizer resets the whole core, provided ``clk`` runs until the
-fourth edge after the pulse.
+answer can come because ``clk`` has stopped in reset. ``clk`` must run
+until the core's reset has acted, on the third edge after ``rst_n`` falls,
+and may then stop until ``rst_n`` rises. An access that has waited eight
+``apb_pclk`` cycles then completes with ``apb_pslverr``, and while such a
+request stays unanswered each new core access completes with
+``apb_pslverr`` after one wait state. Once the core answers the old
+request, accesses proceed as usual. The acknowledge has no reset, so
+before ``clk`` has run at all after power-up a core access completes with
+``apb_pslverr`` after one or after nine wait states. A ``rst_n`` pulse of
+any length that clears the synchronizer resets the whole core, provided
+``clk`` runs until the fourth edge after the pulse.
 
 6.4 Register reset
 ------------------
@@ -1195,9 +1216,12 @@ listed below.
    ======= ======== ============ ================================ =============================
 
 In shift mode ``scan_en`` opens every clock gate. The memories are not
-covered by scan, and the block has no memory self-test. The project's
-shift simulation is to pass a pattern through every chain of both levels'
-netlists, and has not yet been run.
+covered by scan, and the block has no memory self-test. ``make signoff``
+runs the project's shift simulation on the routed netlist of each level of
+both steppings, the netlists of the hand-off. It passes a pattern through
+every chain, with each lane at the top replaced by one flip-flop a chain,
+and requires each chain to keep its length and its flip-flops' stitched
+order. Every chain of the four netlists has passed it.
 
 10. Throughput
 ==============

@@ -1036,6 +1036,118 @@ module zfa_tb;
     wait_case_done();
     quiet_after_case();
     check_counters();
+
+    // Short pulses in traffic, from one clk edge down to none
+    test_reset_pulse();
+  endtask
+
+  // Pulses of rst_n across one edge, two edges and none, with traffic
+  // running. The cluster and both consumers are reset with the core. The
+  // cluster offers the next case's first descriptor from the rise on, and a
+  // consumer held back before the pulse is ready from the rise on.
+  task automatic test_reset_pulse();
+    int    edges   [5] = '{1, 2, 1, 1, 0};
+    real   offsets [5] = '{0.3, 0.7, 0.5, 0.4, 0.3};
+    string holds   [5] = '{"", "", "egress beat", "report", ""};
+    int    waited;
+    int    after;
+    bit    found;
+    string wrong;
+    logic  sixth;
+
+    start_case(pick_case("random"));
+    for (int pulse = 0; pulse < 5; pulse++) begin
+      // First frame of the running case out, then a beat or report held
+      while (frames_done < 1 || patch_count < 1)
+        @(negedge clk);
+      egress_ready_mode = holds[pulse] == "egress beat" ? 2 : 0;
+      patch_ready_mode  = holds[pulse] == "report" ? 2 : 0;
+      found  = 1'b0;
+      waited = 0;
+      while (!found && waited < 4000) begin
+        @(negedge clk);
+        waited = waited + 1;
+        case (holds[pulse])
+          "egress beat": found = out_tvalid === 1'b1 && out_tready === 1'b0;
+          "report":      found = patch_valid === 1'b1 && patch_ready === 1'b0;
+          default:       found = in_tvalid === 1'b1 && in_tready === 1'b1 && out_tvalid === 1'b1;
+        endcase
+      end
+      if (!found)
+        fail($sformatf("reset pulse %0d: no %s waiting in %0d cycles", pulse,
+                       holds[pulse] == "" ? "traffic" : holds[pulse], waited));
+
+      // Fall
+      @(posedge clk);
+      #(offsets[pulse] * clk_period_ns);
+      $display("reset pulse %0d: %0d edges inside, falls %0.1f ns after an edge with in_tvalid %b in_tready %b out_tvalid %b out_tready %b patch_valid %b patch_ready %b",
+               pulse, edges[pulse], offsets[pulse] * clk_period_ns, in_tvalid, in_tready, out_tvalid, out_tready,
+               patch_valid, patch_ready);
+      rst_n = 1'b0;
+
+      // Cluster and consumers in reset with the core
+      ingress_enable = 1'b0;
+      in_tvalid      = 1'b0;
+      load_case(pick_case("random"));
+      reset_checker();
+
+      #(0.01 * clk_period_ns);
+      if (in_tready !== 1'b0 || out_tvalid !== 1'b0 || patch_valid !== 1'b0)
+        fail($sformatf("reset pulse %0d: in_tready %b, out_tvalid %b, patch_valid %b did not fall with rst_n",
+                       pulse, in_tready, out_tvalid, patch_valid));
+
+      // Rise with the descriptor offered, and every edge up to the sixth after it
+      fork
+        begin
+          #(((edges[pulse] == 0 ? 0.4 : real'(edges[pulse])) - 0.01) * clk_period_ns);
+          rst_n               = 1'b1;
+          egress_ready_mode   = 0;
+          patch_ready_mode    = 0;
+          out_tready          = 1'b1;
+          patch_ready         = 1'b1;
+          ingress_next        = 0;
+          ingress_accepted    = 0;
+          first_ingress_cycle = -1;
+          offer_injected      = 1'b0;
+          in_tvalid           = 1'b1;
+          in_tdata            = ingress_beats[0][511:0];
+          in_tuser            = ingress_beats[0][519:512];
+          in_tlast            = ingress_beats[0][520];
+          ingress_enable      = 1'b1;
+        end
+        begin
+          after = 0;
+          wrong = "";
+          sixth = 1'bx;
+          while (after < 6) begin
+            @(posedge clk);
+            if (rst_n === 1'b1)
+              after = after + 1;
+            if (after < 6 && (in_tready !== 1'b0 || out_tvalid !== 1'b0 || patch_valid !== 1'b0)) begin
+              wrong = {wrong, $sformatf(" %0d (%b%b%b)", after, in_tready, out_tvalid, patch_valid)};
+              fail($sformatf("reset pulse %0d, %s: in_tready %b, out_tvalid %b, patch_valid %b must be low", pulse,
+                             after == 0 ? "edge in the pulse" : $sformatf("edge %0d after the rise", after),
+                             in_tready, out_tvalid, patch_valid));
+            end
+            if (after == 6) begin
+              sixth = in_tready;
+              if (in_tvalid !== 1'b1 || in_tready !== 1'b1)
+                fail($sformatf("reset pulse %0d: in_tready %b on the sixth edge after the rise, with the descriptor offered",
+                               pulse, in_tready));
+            end
+          end
+        end
+      join
+      if (wrong == "")
+        $display("reset pulse %0d: handshakes low up to the fifth edge after the rise, in_tready %b on the sixth", pulse, sixth);
+      else
+        $display("reset pulse %0d: handshakes high on edges%s after the rise (in_tready, out_tvalid, patch_valid)", pulse, wrong);
+      progress_cycle = cycle;
+    end
+
+    wait_case_done();
+    quiet_after_case();
+    check_counters();
   endtask
 
   task automatic test_apb_reset();
@@ -1296,6 +1408,143 @@ module zfa_tb;
     check_counters();
   endtask
 
+  // Each frame of the case is one block, sent alone into an idle design
+  // with the egress always ready. The first block is empty, and every
+  // other block's coding time is taken as the growth, over the empty
+  // block's, of the time from its last ingress beat to its out_tlast, less
+  // the growth of its drain. The drain sends one chunk a cycle: each
+  // section header and the jump table is a chunk, and so is every row of
+  // up to 32 bytes of the tree, the literals and the sequence bitstream.
+  // Coding must stay within max(L/4, S) + 64 cycles, or max(L/32, S) + 64
+  // with raw literals.
+  task automatic test_block_time();
+    logic [511:0] descriptor;
+    byte unsigned bytes [$];
+    int           start;
+    int           stop;
+    int           egress_start;
+    int           egress_stop;
+    int           mode;
+    int           literals;
+    int           sequences;
+    int           tree;
+    int           body;
+    int           header;
+    int           section;
+    int           streams;
+    int           literal_data;
+    int           sequence_data;
+    int           chunks;
+    int           bound;
+    int           coding;
+    int           empty_time;
+    longint       last_beat;
+    longint       took;
+
+    // The case starts on lane 0 with the counters clear, also after another case
+    assert_core_reset();
+    wait_cycles(50);
+    release_core_reset();
+    wait_cycles(50);
+
+    load_case(pick_case("block_time"));
+    reset_checker();
+    ingress_space   = 1'b1;
+    ingress_stop    = 0;
+    ingress_enable  = 1'b1;
+    ingress_restart = 1'b1;
+    @(negedge clk);
+    progress_cycle = cycle;
+
+    start        = 0;
+    egress_start = 0;
+    empty_time   = 0;
+    for (int frame = 0; frame < patch_total; frame++) begin
+      // Block bounds and the frame's bytes
+      stop = start;
+      while (stop < ingress_total - 1 && !ingress_beats[stop][520])
+        stop = stop + 1;
+      descriptor = ingress_beats[start][511:0];
+      if (ingress_beats[start][517:515] != 3'd0 || !descriptor[16] || !descriptor[17] || !ingress_beats[stop][520]) begin
+        fail($sformatf("case %s: frame %0d is not one block whose beats follow each other", case_name, frame));
+        break;
+      end
+      bytes.delete();
+      egress_stop = egress_start;
+      forever begin
+        for (int index = 0; index < 64; index++)
+          if (egress_beats[egress_stop][512 + index])
+            bytes.push_back(egress_beats[egress_stop][8*index +: 8]);
+        if (egress_beats[egress_stop][576] || egress_stop == egress_total - 1)
+          break;
+        egress_stop = egress_stop + 1;
+      end
+      mode      = int'(descriptor[19:18]);
+      literals  = int'(descriptor[60:48]);
+      sequences = int'(descriptor[73:64]);
+      tree      = mode == 2 ? int'(descriptor[87:80]) : 0;
+      body      = bytes.size() - 14 - 3 - 4;
+
+      // Literal section from its header (RFC 8878, section 3.1.1.3.1.1)
+      if (bytes[17][1:0] == 2'd0) begin
+        case (bytes[17][3:2])
+          2'd1:    begin header = 2; section = (bytes[17] >> 4) + (int'(bytes[18]) << 4); end
+          2'd3:    begin header = 3; section = (bytes[17] >> 4) + (int'(bytes[18]) << 4) + (int'(bytes[19]) << 12); end
+          default: begin header = 1; section = bytes[17] >> 3; end
+        endcase
+        streams      = 0;
+        literal_data = section;
+      end else begin
+        case (bytes[17][3:2])
+          2'd2:    begin header = 4; section = (int'(bytes[19]) >> 2) + (int'(bytes[20]) << 6); end
+          2'd3:    begin header = 5; section = (int'(bytes[19]) >> 6) + (int'(bytes[20]) << 2) + (int'(bytes[21]) << 10); end
+          default: begin header = 3; section = (int'(bytes[18]) >> 6) + (int'(bytes[19]) << 2); end
+        endcase
+        streams      = bytes[17][3:2] == 2'd0 ? 1 : 4;
+        literal_data = section - tree - (streams == 4 ? 6 : 0);
+      end
+      sequence_data = body - header - section - (sequences == 0 ? 1 : sequences < 128 ? 2 : 3);
+      chunks = 2 + (tree + 31) / 32 + (streams == 4 ? 1 : 0) + (literal_data + 31) / 32 + (sequence_data + 31) / 32;
+      if (mode == 0)
+        bound = ((literals + 31) / 32 > sequences ? (literals + 31) / 32 : sequences) + 64;
+      else
+        bound = ((literals + 3) / 4 > sequences ? (literals + 3) / 4 : sequences) + 64;
+
+      // One block in flight
+      ingress_stop = stop + 1;
+      while (ingress_accepted <= stop)
+        @(negedge clk);
+      last_beat = last_ingress_cycle;
+      while (frames_done <= frame || patch_count <= frame)
+        @(negedge clk);
+      took = last_egress_cycle - last_beat;
+
+      if (frame == 0) begin
+        if (literals != 0 || sequences != 0)
+          fail($sformatf("case %s: frame 0 has L %0d and S %0d, not an empty block", case_name, literals, sequences));
+        empty_time = int'(took) - chunks;
+        $display("block time: empty block, %0d cycles from the last beat to out_tlast, %0d chunks", took, chunks);
+      end else begin
+        coding = int'(took) - chunks - empty_time;
+        $display("block time: frame %0d %s L %0d S %0d, body %0d bytes in %0d chunks, %0d cycles from the last beat to out_tlast, coding %0d cycles, bound %0d",
+                 frame, mode == 0 ? "raw" : mode == 2 ? "compressed" : "repeat", literals, sequences, body, chunks, took,
+                 coding, bound);
+        if (coding > bound)
+          fail($sformatf("frame %0d (L %0d, S %0d) was coded in %0d cycles against max(L/%0d, S) + 64 = %0d",
+                         frame, literals, sequences, coding, mode == 0 ? 32 : 4, bound));
+      end
+
+      start        = stop + 1;
+      egress_start = egress_stop + 1;
+    end
+
+    ingress_stop  = MAX_INGRESS;
+    ingress_space = 1'b0;
+    wait_case_done();
+    quiet_after_case();
+    check_counters();
+  endtask
+
   // Counts above the regions: the lane takes every beat that they call
   // for, sets DESC alone and codes the first 4,096 literals raw
   task automatic test_descriptor_counts();
@@ -1307,6 +1556,15 @@ module zfa_tb;
     wait_cycles(50);
     expect_read("ERROR after descriptors above the regions with all their beats", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0002);
     quiet_after_case();
+
+    // Counts in range whose sum L + 3S is above 4,096, with ERROR cleared first
+    expect_write("ERROR clear of DESC", ADDRESS_ERROR, 32'h0000_0002, 4'hF, 1'b0);
+    expect_read("ERROR after clearing DESC", ADDRESS_ERROR, 32'h0000_000F, 32'h0);
+    test_desc_sum();
+
+    // Blocks that end early, from a reset so that the case starts at lane 0
+    reset_all();
+    test_short_block();
   endtask
 
   // Offsets from 2^17 up, in the larger window that the case's frame
@@ -1433,6 +1691,272 @@ module zfa_tb;
   endtask
 
   // ====================================================================
+  // Descriptor sums and short blocks
+  // ====================================================================
+
+  logic [523:0] block_beats [$];
+  byte unsigned block_body  [$];
+
+  function automatic logic [7:0] pattern_byte(input int index, input int salt);
+    return 8'(index * 37 + salt * 101) | 8'h01;
+  endfunction
+
+  // Beats of one single-block frame for the next lane in rotation: the
+  // descriptor and every beat that its counts call for. Beats from number
+  // kept on are dropped, or sent with zero data where zero_rest is set.
+  // The last beat sent carries tlast. Code lengths give every symbol
+  // 8 bits, so each literal's code is its own value.
+  task automatic build_block(input logic [15:0] frame, input logic [31:0] checksum, input logic [1:0] mode,
+                             input int literals, input int sequences, input int size, input int tree_bytes,
+                             input int salt, input int kept, input bit zero_rest = 1'b0);
+    logic [511:0] data;
+    logic [2:0]   lane;
+
+    lane = 3'(blocks_expected % lanes);
+    block_beats.delete();
+
+    data          = '0;
+    data[15:0]    = frame;
+    data[16]      = 1'b1;
+    data[17]      = 1'b1;
+    data[19:18]   = mode;
+    data[44:32]   = 13'(size);
+    data[60:48]   = 13'(literals);
+    data[73:64]   = 10'(sequences);
+    data[87:80]   = 8'(tree_bytes);
+    data[159:128] = checksum;
+    data[191:160] = 32'hFFFF_FFFF;
+    block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd0, lane, data});
+
+    if (mode == 2'd2 || mode == 2'd3) begin
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd1, lane, {128{4'h8}}});
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd1, lane, {128{4'h8}}});
+    end
+    if (mode == 2'd2) begin
+      for (int start = 0; start < tree_bytes; start += 64) begin
+        data = '0;
+        for (int index = 0; index < 64 && start + index < tree_bytes; index++)
+          data[8*index +: 8] = pattern_byte(start + index, salt + 7);
+        block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd2, lane, data});
+      end
+    end
+    for (int start = 0; start < literals; start += 64) begin
+      data = '0;
+      for (int index = 0; index < 64 && start + index < literals; index++)
+        data[8*index +: 8] = pattern_byte(start + index, salt);
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd3, lane, data});
+    end
+    for (int start = 0; start < sequences; start += 8) begin
+      data = '0;
+      for (int index = 0; index < 8 && start + index < sequences; index++)
+        data[64*index +: 64] = {32'(4 + (start + index) % 61), 16'(3 + (start + index) % 13), 16'((start + index) % 7)};
+      block_beats.push_back({3'b000, 1'b0, 2'b00, 3'd4, lane, data});
+    end
+
+    for (int index = kept; index < block_beats.size(); index++)
+      block_beats[index][511:0] = '0;
+    if (!zero_rest)
+      while (block_beats.size() > kept)
+        void'(block_beats.pop_back());
+    block_beats[block_beats.size() - 1][520] = 1'b1;
+    blocks_expected = blocks_expected + 1;
+  endtask
+
+  // Byte of the block's beats of one kind, zero where no beat came
+  function automatic logic [7:0] sent_byte(input logic [2:0] kind, input int index);
+    int beat;
+    beat = 0;
+    foreach (block_beats[position]) begin
+      if (block_beats[position][517:515] == kind) begin
+        if (beat == index / 64)
+          return block_beats[position][8*(index % 64) +: 8];
+        beat = beat + 1;
+      end
+    end
+    return 8'h00;
+  endfunction
+
+  // Raw literal section and an empty sequence section
+  task automatic raw_body(input int literals);
+    logic [23:0] header;
+
+    header = {20'(literals), 4'b1100};
+    block_body = {header[7:0], header[15:8], header[23:16]};
+    for (int index = 0; index < literals; index++)
+      block_body.push_back(sent_byte(3'd3, index));
+    block_body.push_back(8'h00);
+  endtask
+
+  // Compressed literal section with 8-bit codes and an empty sequence section
+  task automatic flat_code_body(input int literals, input int tree_bytes);
+    byte unsigned payload [$];
+    int           sizes [4];
+    int           streams;
+    int           start;
+    logic [31:0]  header;
+
+    streams = literals < 6 ? 1 : 4;
+    sizes   = '{(literals + 3) / 4, (literals + 3) / 4, (literals + 3) / 4, literals - 3 * ((literals + 3) / 4)};
+    if (streams == 1)
+      sizes[0] = literals;
+
+    for (int index = 0; index < tree_bytes; index++)
+      payload.push_back(sent_byte(3'd2, index));
+    if (streams == 4)
+      for (int stream = 0; stream < 3; stream++) begin
+        payload.push_back(8'(sizes[stream] + 1));
+        payload.push_back(8'((sizes[stream] + 1) >> 8));
+      end
+    start = 0;
+    for (int stream = 0; stream < streams; stream++) begin
+      for (int index = start + sizes[stream] - 1; index >= start; index--)
+        payload.push_back(sent_byte(3'd3, index));
+      payload.push_back(8'h01);
+      start = start + sizes[stream];
+    end
+
+    if (streams == 1) begin
+      header = {8'h00, 10'(payload.size()), 10'(literals), 4'b0010};
+      block_body = {header[7:0], header[15:8], header[23:16]};
+    end else begin
+      header = {14'(payload.size()), 14'(literals), 4'b1010};
+      block_body = {header[7:0], header[15:8], header[23:16], header[31:24]};
+    end
+    block_body = {block_body, payload, 8'h00};
+  endtask
+
+  // The frame of one block with block_body, and its content-size report
+  task automatic expect_block_frame(input logic [15:0] frame, input logic [31:0] checksum, input int size);
+    byte unsigned bytes [$];
+    logic [23:0]  block_header;
+    logic [511:0] data;
+    logic [63:0]  keep;
+
+    block_header = {3'(0), 18'(block_body.size()), 2'd2, 1'b1};
+    bytes = {8'h28, 8'hB5, 8'h2F, 8'hFD, 8'hC4, WINDOW_RESET, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0, 8'h0,
+             block_header[7:0], block_header[15:8], block_header[23:16]};
+    bytes = {bytes, block_body, checksum[7:0], checksum[15:8], checksum[23:16], checksum[31:24]};
+    for (int start = 0; start < bytes.size(); start += 64) begin
+      data = '0;
+      keep = '0;
+      for (int index = 0; index < 64 && start + index < bytes.size(); index++) begin
+        data[8*index +: 8] = bytes[start + index];
+        keep[index]        = 1'b1;
+      end
+      egress_beats[egress_total] = {3'b000, start + 64 >= bytes.size(), keep, data};
+      egress_total = egress_total + 1;
+    end
+    patch_reports[patch_total] = {frame, 64'(size)};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+  endtask
+
+  task automatic send_block();
+    foreach (block_beats[index])
+      inject(block_beats[index]);
+  endtask
+
+  // L + 3S above 4,096 with every count in range, up to both limits and one
+  // past the bound: DESC alone, and each block is its literals as a raw
+  // section and an empty sequence section
+  task automatic test_desc_sum();
+    int counts [3][2] = '{'{3000, 400}, '{4096, 512}, '{2561, 512}};
+
+    foreach (counts[index]) begin
+      build_block(16'h00B0 + 16'(index), 32'h5EC0_0B00 + index, 2'd0, counts[index][0], counts[index][1], 4096, 0,
+                  index, MAX_INGRESS);
+      raw_body(counts[index][0]);
+      expect_block_frame(16'h00B0 + 16'(index), 32'h5EC0_0B00 + index, 4096);
+      send_block();
+    end
+    wait_case_done();
+    wait_cycles(50);
+    expect_read("ERROR after descriptors with L + 3S above 4,096", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0002);
+    quiet_after_case();
+  endtask
+
+  // Blocks that end early, each in a bank whose rows earlier blocks wrote.
+  // The case lone leaves sequences in bank 0 and literals and a tree in
+  // bank 1 of every lane, and raw blocks then fill the literal rows of both.
+  task automatic test_short_block();
+    int recorded;
+    int frame_beats;
+
+    run_whole_case(pick_case("lone"));
+    for (int index = 0; index < 2 * lanes; index++) begin
+      build_block(16'h0100 + 16'(index), 32'hF111_0000 + index, 2'd0, 4096, 0, 4096, 0, 40 + index, MAX_INGRESS);
+      raw_body(4096);
+      expect_block_frame(16'h0100 + 16'(index), 32'hF111_0000 + index, 4096);
+      send_block();
+    end
+
+    // Raw, ends on its descriptor
+    build_block(16'h0110, 32'h5407_0000, 2'd0, 1000, 0, 1000, 0, 1, 1);
+    raw_body(1000);
+    expect_block_frame(16'h0110, 32'h5407_0000, 1000);
+    send_block();
+
+    // Raw, ends on its fifth literal beat
+    build_block(16'h0111, 32'h5407_0001, 2'd0, 1000, 0, 1000, 0, 2, 6);
+    raw_body(1000);
+    expect_block_frame(16'h0111, 32'h5407_0001, 1000);
+    send_block();
+
+    // Compressed, ends on the first of its two tree beats
+    build_block(16'h0112, 32'h5407_0002, 2'd2, 200, 0, 200, 100, 3, 4);
+    flat_code_body(200, 100);
+    expect_block_frame(16'h0112, 32'h5407_0002, 200);
+    send_block();
+
+    // Faulty by L + 3S, ends on its tenth literal beat
+    build_block(16'h0113, 32'h5407_0003, 2'd0, 3000, 400, 4096, 0, 4, 11);
+    raw_body(3000);
+    expect_block_frame(16'h0113, 32'h5407_0003, 4096);
+    send_block();
+
+    // Ends on the first of its two sequence beats. The same block sent
+    // whole with a zero second beat goes first, to the lane before, and its
+    // frame is recorded as the expected frame of both.
+    build_block(16'h0114, 32'h5407_0004, 2'd0, 64, 16, 112, 0, 5, 3, 1'b1);
+    patch_reports[patch_total] = {16'h0114, 64'd112};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+    send_block();
+    recorded    = egress_total;
+    frame_beats = 0;
+    forever begin
+      @(negedge clk);
+      if (out_tvalid === 1'b1 && out_tready === 1'b1 && egress_count == egress_total) begin
+        egress_beats[egress_total] = {3'b000, out_tlast, out_tkeep, out_tdata};
+        egress_total = egress_total + 1;
+        frame_beats  = frame_beats + 1;
+        if (out_tlast === 1'b1)
+          break;
+      end
+    end
+    for (int index = 0; index < frame_beats; index++)
+      egress_beats[egress_total + index] = egress_beats[recorded + index];
+    egress_total = egress_total + frame_beats;
+    patch_reports[patch_total] = {16'h0115, 64'd112};
+    patch_total     = patch_total + 1;
+    frames_expected = frames_expected + 1;
+    build_block(16'h0115, 32'h5407_0004, 2'd0, 64, 16, 112, 0, 5, 3);
+    send_block();
+
+    // Compressed, ends on its first code-length beat. No table is built, so
+    // the lane codes it raw.
+    build_block(16'h0116, 32'h5407_0005, 2'd2, 300, 0, 300, 100, 6, 2);
+    raw_body(300);
+    expect_block_frame(16'h0116, 32'h5407_0005, 300);
+    send_block();
+
+    wait_case_done();
+    wait_cycles(50);
+    expect_read("ERROR after blocks that end early", ADDRESS_ERROR, 32'h0000_000F, 32'h0000_0006);
+    quiet_after_case();
+  endtask
+
+  // ====================================================================
   // Run
   // ====================================================================
 
@@ -1462,14 +1986,18 @@ module zfa_tb;
       "allfinish":         test_plain("allfinish");
       "burst":             test_plain("burst");
       "core_reset":        test_core_reset();
+      "reset_pulse":       test_reset_pulse();
       "apb_reset":         test_apb_reset();
       "regs":              test_regs();
-      "lone":              test_lone();
+      "lone":              begin test_lone(); test_block_time(); end
+      "block_time":        test_block_time();
       "descriptor_counts": test_descriptor_counts();
       "far":               test_far();
       "drain_cycles":      test_drain_cycles();
       "workload":          test_throughput("workload", "bytes_per_cycle");
       "incompressible":    test_throughput("incompressible", "incompressible_bytes_per_cycle");
+      "desc_sum":          test_desc_sum();
+      "short_block":       test_short_block();
       default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
