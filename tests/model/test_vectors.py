@@ -21,8 +21,8 @@ from model.reference import check_frames, frames_from_egress
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 NAMES = [
-    "edges", "random", "allfinish", "burst", "lone", "far", "tables", "small", "workload",
-    "incompressible", "drain",
+    "edges", "random", "allfinish", "burst", "lone", "block_time", "far", "tables", "small",
+    "workload", "incompressible", "drain",
 ]
 WIDTHS = {"ingress.hex": 131, "egress.hex": 145, "patch.hex": 20, "counts.hex": 8}
 
