@@ -213,10 +213,35 @@ of both blocks share the same rows.
 
 ``zfa_lane_drain`` builds the literal and sequence section headers and the
 jump table from the packers' byte counts and sends the body to the top in
-chunks of up to 32 bytes. ``stat_valid`` stays high while a coded block
-waits, and ``stat_size`` gives its body length so that the top can write
-the block header before the first chunk. A section that outgrows its
-region sets ``ERROR.OVERFLOW``, and the block keeps its length.
+chunks of 32 bytes, of which only the block's last is shorter. It reads the
+tree description, the streams and the sequence bitstream one output memory
+row a cycle. The headers in front of a section go with its first row as one
+group of up to 10 bytes, and the one-byte sequence section header of a
+block without sequences is zero and only counted. The drain's stages are
+listed below.
+
+.. table:: Drain stages
+
+   ============== ================================================================
+   Stage          Function
+   ============== ================================================================
+   Sequencer      Next row and header group, and their place in the body
+   Read           Output memory read of the row
+   Row register   The row and its place, ahead of the rotator
+   Merge          Row and group rotated by bytes to their places and merged with
+                  the open chunk, up to two complete chunks a cycle to the queue
+   Queue          Three chunks ahead of the port register
+   ============== ================================================================
+
+A row that ends a section fills less than a chunk, so a body takes up to
+two more reads than chunks. ``stat_valid`` stays high while a coded block
+waits, and during that time the drain reads and merges ahead until its
+queue is full. The queued chunks make up for the short rows, so a block
+that has waited for its turn sends one chunk every cycle of it. While the
+queue is full the row register holds its row, and the row read behind it
+is dropped and read again. ``stat_size`` gives the body length so that the
+top can write the block header before the first chunk. A section that
+outgrows its region sets ``ERROR.OVERFLOW``, and the block keeps its length.
 
 3.6 Block time
 --------------
@@ -512,10 +537,10 @@ lane sees the data.
 The drain takes the head entry of the block-order queue and waits for that
 lane's ``stat_valid``. The framer then writes the frame header if the
 block is its frame's first, and the 3-byte block header from ``stat_size``
-and the descriptor's last flag. The drain passes the lane's chunks of up
-to 32 bytes. After a frame's last block the framer appends the checksum
-word. It also sums the ``size`` fields of the frame's descriptors into a
-64-bit content size as the blocks leave. A lane is started again only after
+and the descriptor's last flag. The drain passes the lane's chunks, 32
+bytes each but the block's last. After a frame's last block the framer
+appends the checksum word. It also sums the ``size`` fields of the frame's
+descriptors into a 64-bit content size as the blocks leave. A lane is started again only after
 its ``stat_valid`` has been seen low, so a block's stale status is never
 taken for the next.
 
@@ -1253,9 +1278,10 @@ sequences of 16 bytes on average and literals of about 6 bits of entropy.
 The incompressible case is the same with uniformly random literals, which
 the cluster sends raw. Each case is six frames of 16 blocks. The estimates
 below are means over the 96 blocks of each case as the reference model
-codes them. The measured rates come from the testbench's workload and
-incompressible runs, in steady state from the end of the first frame to the
-end of the last.
+codes them. The measured rates were taken at commit 01b0c5b, at six lanes
+from the testbench's workload and incompressible runs and at eight lanes
+from the same cases run by ``tests/run_lanes.sh 8``. Each is taken in
+steady state from the end of the first frame to the end of the last.
 
 .. table:: Rate at six lanes
 
@@ -1272,23 +1298,43 @@ end of the last.
    6 x N (ingress beats)             352         334
    Round (cycles)                    474         411
    Estimated rate (bytes a cycle)    51.8        59.8
-   Measured rate (bytes a cycle)     51.3        55.7
-   Measured per lane                 8.56        9.29
+   Measured rate (bytes a cycle)     52.2        59.8
+   Measured per lane                 8.70        9.97
    ================================= =========== ================
 
 Under the sustained workload the lane's own period C + D sets the round,
 and the measured rate is within 1% of the estimate. Raw literals are
 copied at 32 bytes a cycle, so the incompressible case codes faster and is
 not the slow one at six lanes, although its longer bodies make the drain
-the bound. Its measured rate is 7% below the estimate, and the difference
-has not been analysed. Both cases meet 8 bytes a cycle for each lane.
+the bound. Its measured rate equals the estimate. Both cases meet 8 bytes
+a cycle for each lane.
 
-The 32-byte drain stays the egress ceiling. At eight lanes the
-incompressible case would need 8 x D = 548 cycles a round, which gives
-59.8 bytes a cycle or 7.5 a lane, below the target. A second drain path,
-which would read the next block in order into a prefetch buffer at the top
-while the present block drains, would lift that limit. It is not built,
-so eight lanes would miss the target for incompressible literals.
+The rates at eight lanes are given in the table below.
+
+.. table:: Rate at eight lanes
+
+   ================================= =========== ================
+   Figure                            Workload    Incompressible
+   ================================= =========== ================
+   8 x D                             474         548
+   C + D                             474         388
+   8 x N (ingress beats)             469         445
+   Round (cycles)                    474         548
+   Estimated rate (bytes a cycle)    69.1        59.8
+   Measured rate (bytes a cycle)     64.3        59.9
+   Measured per lane                 8.04        7.49
+   ================================= =========== ================
+
+The workload meets 64 bytes a cycle. Its drain and its lanes' own period
+bound the round equally, and the measured rate is 7% below the estimate
+from the means. That difference has not been analysed.
+
+The 32-byte drain stays the egress ceiling. The incompressible case needs
+8 x D cycles a round and reaches 59.9 bytes a cycle or 7.5 a lane, below
+the target. A second drain path, which would read the next block in order
+into a prefetch buffer at the top while the present block drains, would
+lift that limit. It is not built, so eight lanes miss the target for
+incompressible literals.
 
 11. Sign-off targets
 ====================
