@@ -1258,7 +1258,13 @@ A lane codes a block of L literals and S sequences in C cycles, which is
 max(L/4, S) + 64 for compressed literals and max(L/32, S) + 64 for raw
 ones. It drains a body of B bytes in D = ceil(B/32) + 1 cycles, at 32
 bytes a cycle from its output memory plus the cycle of the block header
-piece. Blocks leave in order and one lane drains at a time, so a round of
+piece. This holds for a block that has filled its drain queue while it
+waited for its turn (section 3.5). A block whose turn comes as it finishes
+coding can take one or two cycles more. A frame adds the cycle of its
+checksum piece, and one more when that piece crosses a beat boundary at
+the aligner. The testbench's drain_cycles test, run at the end of the stall
+run, drains rounds of one-block frames back to back and holds each frame
+to ceil(B/32) + 2 cycles. Blocks leave in order and one lane drains at a time, so a round of
 one block for every lane keeps the drain busy for LANES x D cycles. A lane
 codes its next block only after its last one has drained, so its own period
 is at least C + D. A round therefore takes max(LANES x D, C + D) cycles. The
@@ -1327,7 +1333,13 @@ The rates at eight lanes are given in the table below.
 
 The workload meets 64 bytes a cycle. Its drain and its lanes' own period
 bound the round equally, and the measured rate is 7% below the estimate
-from the means. That difference has not been analysed.
+from the means. Over the 80 blocks of the measured window the drain sent
+every block in its D cycles, 9 cycles more in all, and stood idle for 347
+cycles in eight gaps while the next block in order was still loading or
+coding. A lane's period from one drain to the next averaged 507 cycles,
+with coding times from 328 to 573 cycles and on average 58 cycles of
+waiting for its turn. With the bounds equal, a late block leaves the drain
+idle and delays every block behind it, and the loss is not made up.
 
 The 32-byte drain stays the egress ceiling. The incompressible case needs
 8 x D cycles a round and reaches 59.9 bytes a cycle or 7.5 a lane, below
