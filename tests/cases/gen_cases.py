@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import copy
 import json
 import random
 import sys
@@ -21,7 +22,7 @@ from model.cluster import (  # noqa: E402
     MODE_NAMES, BlockSpec, Cluster, block_beats, check_tree, entropy_source,
     limited_lengths, schedule, uniform_source,
 )
-from model.block import literal_section  # noqa: E402
+from model.block import block_body, literal_section  # noqa: E402
 from model.reference import check_frames  # noqa: E402
 
 SEED = 8878
@@ -79,7 +80,7 @@ def case_edges(cluster):
     # blocks 0 to LANES-1 each bring a table, the next on lane 0 repeats the last one's
     align_to_lane_zero(cluster, text)
     specs = []
-    for lane in range(LANES):
+    for lane in range(cluster.lanes):
         alphabet = rng.sample(range(256), 6 + 3 * lane)
         specs.append(BlockSpec(size=1024, source=uniform_source(alphabet), mode="compressed",
                                literal_fraction=0.8))
@@ -102,7 +103,7 @@ def case_edges(cluster):
     ]
     specs = []
     for lengths in shapes:
-        for _ in range(LANES):
+        for _ in range(cluster.lanes):
             specs.append(BlockSpec(literal_count=sum(lengths), sequence_count=len(lengths),
                                    literal_lengths=lengths, match_lengths=[3] * len(lengths),
                                    source=skewed))
@@ -134,7 +135,7 @@ def case_allfinish(cluster):
         literal_lengths=[6] * 200, match_lengths=[14] * 200, source=source,
     )
     for _ in range(2):
-        cluster.frame([BlockSpec(mode="compressed", **shape) for _ in range(LANES)])
+        cluster.frame([BlockSpec(mode="compressed", **shape) for _ in range(cluster.lanes)])
 
 
 def case_burst(cluster):
@@ -150,10 +151,10 @@ def case_lone(cluster):
     source = entropy_source(rng, 5.0, 256)
 
     # one block a frame, sent whole, so that each lane codes it alone
-    for _ in range(LANES):
+    for _ in range(cluster.lanes):
         cluster.frame([BlockSpec(literal_count=1, sequence_count=512, literal_lengths=[1] + [0] * 511,
                                  match_lengths=[8] * 511 + [7], source=source, burst=True)])
-    for _ in range(LANES):
+    for _ in range(cluster.lanes):
         cluster.frame([BlockSpec(literal_count=4096, sequence_count=0, mode="compressed",
                                  source=source, burst=True)])
 
@@ -206,7 +207,7 @@ def case_tables(cluster):
     # Faulty compressed descriptors, T of 0, with their code lengths. The
     # lanes code them raw and must build no table from those lengths.
     plans, _ = cluster.frame([BlockSpec(literal_count=64, sequence_count=0, mode="raw", source=first)
-                              for _ in range(LANES)])
+                              for _ in range(cluster.lanes)])
     for plan in plans:
         histogram = [0] * 256
         for symbol in plan.literals:
@@ -219,8 +220,8 @@ def case_tables(cluster):
     # Raw blocks in the other banks, then compressed blocks back in the
     # faulty blocks' banks while their builds would still run
     cluster.frame([BlockSpec(literal_count=20, sequence_count=0, mode="raw", source=first)
-                   for _ in range(LANES)])
-    cluster.frame([BlockSpec(size=600, source=second, mode="compressed") for _ in range(LANES)])
+                   for _ in range(cluster.lanes)])
+    cluster.frame([BlockSpec(size=600, source=second, mode="compressed") for _ in range(cluster.lanes)])
 
 
 def case_small(cluster):
@@ -229,6 +230,65 @@ def case_small(cluster):
     cluster.frame([BlockSpec(size=100, source=source)])
     cluster.frame([BlockSpec(size=300, source=source), BlockSpec(size=200, source=source)])
     cluster.frame([BlockSpec(literal_count=6, sequence_count=0, mode="raw", source=source)])
+
+
+def body_size(plan):
+    return len(block_body(plan.mode, plan.literals, plan.sequences, plan.lengths, plan.tree).body)
+
+
+def planned_frame(cluster, spec_of, first, accept, wanted):
+    """A one-block frame of the first size from first up whose plan accept takes."""
+    for size in range(first, first + 400):
+        trial = copy.deepcopy(cluster)
+        plans, _ = trial.frame([spec_of(size)])
+        if accept(plans[0]):
+            plans, _ = cluster.frame([spec_of(size)])
+            assert accept(plans[0])
+            return
+    raise ValueError(f"no size from {first} gives {wanted}")
+
+
+def sized_frame(cluster, spec_of, first, residues):
+    planned_frame(cluster, spec_of, first, lambda plan: body_size(plan) % 32 in residues,
+                  f"a body that ends at {sorted(residues)} mod 32")
+
+
+def three_chunk_end(plan):
+    """Compressed literals without sequences whose last row, behind the jump
+    table and ahead of the zero sequence section header, reaches a third chunk."""
+    section, _ = literal_section(plan.mode, plan.literals, plan.lengths, plan.tree)
+    tree = len(plan.tree)
+    streams = len(section) - 4 - tree - 6
+    end = (4 + tree) % 32 + 6 + streams + 1
+    return (plan.mode == MODE_COMPRESSED and not plan.sequences and len(plan.literals) >= 6
+            and 0 < streams <= 32 and end > 64 and end % 32 != 0)
+
+
+def case_drain(cluster):
+    rng = cluster.rng
+    text = entropy_source(rng, 5.0, 100)
+    random_bytes = uniform_source(range(256))
+    residues = [{31}, {0}, {1}, {30}, {2}, {0}, {31}, {1}]
+
+    # one round of one-block frames for each literal form, a frame for each lane,
+    # with bodies just under, at and just over multiples of 32
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda count: BlockSpec(literal_count=count, sequence_count=0, mode="raw",
+                                                     source=random_bytes),
+                    60 + 97 * lane, residues[lane])
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda size: BlockSpec(size=size, literal_fraction=0.5, mode="raw",
+                                                    source=random_bytes),
+                    300 + 131 * lane, residues[lane])
+    for lane in range(cluster.lanes):
+        sized_frame(cluster, lambda size: BlockSpec(size=size, mode="compressed", source=text),
+                    500 + 149 * lane, residues[lane])
+
+    # compressed literals without sequences, each body ending in three chunks from one row
+    for _ in range(cluster.lanes):
+        planned_frame(cluster, lambda count: BlockSpec(literal_count=count, sequence_count=0, mode="compressed",
+                                                       source=text),
+                      6, three_chunk_end, "a last row that reaches a third chunk")
 
 
 def workload(cluster, source):
@@ -259,6 +319,7 @@ CASES = {
     "small": case_small,
     "workload": case_workload,
     "incompressible": case_incompressible,
+    "drain": case_drain,
 }
 
 # Window_Descriptor of the cases that need more than the reset window,
@@ -276,17 +337,17 @@ def window_bytes(descriptor):
     return base + (base >> 3) * (descriptor & 7)
 
 
-def build(name):
+def build(name, lanes=LANES):
     rng = random.Random(SEED ^ zlib.crc32(name.encode()))
     window = WINDOWS.get(name, DEFAULT_WINDOW)
-    cluster = Cluster(rng, lanes=LANES, window_size=window_bytes(window))
+    cluster = Cluster(rng, lanes=lanes, window_size=window_bytes(window))
     CASES[name](cluster)
     plans = [plan for _, _, frame_plans in cluster.frames for plan in frame_plans]
     for plan in plans:
         if not plan.descriptor.has_error():
             check_tree(plan)
-    beats = schedule(plans, LANES)
-    result = assemble(beats, lanes=LANES, window=window)
+    beats = schedule(plans, lanes)
+    result = assemble(beats, lanes=lanes, window=window)
     if result.errors != ERRORS.get(name, 0):
         raise AssertionError(f"{name}: model raised error flags {result.errors:#x}")
     contents = [(number, content) for number, content, _ in cluster.frames]
@@ -326,7 +387,7 @@ def facts(name, cluster, plans, beats, result):
     ]
     return {
         "case": name,
-        "lanes": LANES,
+        "lanes": cluster.lanes,
         "window": WINDOWS.get(name, DEFAULT_WINDOW),
         "ingress_beats": len(beats),
         "egress_beats": len(result.egress),
@@ -354,11 +415,15 @@ def main():
     parser.add_argument("cases", nargs="*", default=list(CASES))
     parser.add_argument("--out", type=Path, default=HERE)
     parser.add_argument("--check", action="store_true", help="compare with the files on disk")
+    parser.add_argument("--lanes", type=int, choices=range(6, 9), default=LANES,
+                        help="lane count of the design that runs the cases")
     arguments = parser.parse_args()
+    if arguments.lanes != LANES and arguments.out == HERE:
+        parser.error("cases for another lane count go to a folder of their own (--out)")
 
     status = 0
     for name in arguments.cases:
-        cluster, plans, beats, result = build(name)
+        cluster, plans, beats, result = build(name, arguments.lanes)
         record = facts(name, cluster, plans, beats, result)
         files = hex_files(beats, result, record["content_bytes"])
         files["blocks.json"] = json.dumps(record, indent=1) + "\n"
