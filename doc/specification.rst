@@ -1264,8 +1264,9 @@ coding can take one or two cycles more. A frame adds the cycle of its
 checksum piece, and one more when that piece crosses a beat boundary at
 the aligner. The testbench's drain_cycles test, run at the end of the stall
 run, drains rounds of one-block frames back to back and holds each frame
-to ceil(B/32) + 2 cycles. Blocks leave in order and one lane drains at a time, so a round of
-one block for every lane keeps the drain busy for LANES x D cycles. A lane
+to ceil(B/32) + 2 cycles, with the aligner's cycle added where it falls.
+Blocks leave in order and one lane drains at a time, so a round of one
+block for every lane keeps the drain busy for LANES x D cycles. A lane
 codes its next block only after its last one has drained, so its own period
 is at least C + D. A round therefore takes max(LANES x D, C + D) cycles. The
 ingress adds a third bound, LANES x N cycles for N beats a block, because

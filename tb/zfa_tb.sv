@@ -1584,8 +1584,9 @@ module zfa_tb;
   // last beat of one frame to the last beat of the next, a frame may take
   // D = ceil(B/32) + 1 cycles for its body of B bytes and one more for its
   // checksum piece. The frame header goes out with the block header, in the
-  // same piece. A round's first frame is not timed, because part of it
-  // waits ahead of the egress when out_tready rises.
+  // same piece. A checksum piece that crosses a beat boundary takes the
+  // aligner one more cycle. A round's first frame is not timed, because
+  // part of it waits ahead of the egress when out_tready rises.
   localparam int DRAIN_CODING_CYCLES = 2000;
 
   task automatic test_drain_cycles();
@@ -1655,6 +1656,8 @@ module zfa_tb;
 
       for (int frame = round * lanes + 1; frame < (round + 1) * lanes; frame++) begin
         bound = (bodies[frame] + 31) / 32 + 1 + 1;
+        if ((17 + bodies[frame]) % 64 > 60)
+          bound = bound + 1;
         took  = ends[frame] - ends[frame - 1];
         $display("drain frame %0d: body %0d bytes, %0d cycles after the frame before, bound %0d",
                  frame, bodies[frame], took, bound);
