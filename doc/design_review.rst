@@ -118,7 +118,7 @@ The findings of the first review are listed below.
      - The target is 8 bytes a cycle for each lane, as the requirements word
        it, and the sign-off goal is the workload's bytes a cycle over its
        lane count, at least 8. The first synthesis did set ``LANES`` to 6.
-     - workload (51.3 bytes a cycle at six lanes, 8.56 for each lane)
+     - workload (52.2 bytes a cycle at six lanes, 8.70 for each lane)
    * - R9
      - A clock gate's enable resets low, so the packer's bit position behind
        it never sees the reset edge.
@@ -178,7 +178,7 @@ found four more cases, listed below.
        or 7.5 for each lane, remains and is recorded in the specification,
        section 10.2. The second drain path, which would lift it, is not
        built.
-     - incompressible (55.7 bytes a cycle at six lanes, 9.29 for each
+     - incompressible (59.8 bytes a cycle at six lanes, 9.97 for each
        lane)
    * - R13
      - A frame of 31 bytes fits in one beat. If its content-size report

@@ -391,8 +391,8 @@ core reset gets no report.
 
 The block has full scan, with 16 x LANES + 16 chains (112 at six lanes)
 on ``scan_in`` and ``scan_out`` and one shift enable, ``scan_en``. Chains
-hold at most 1,000 flip-flops (747 in a lane, run 22, and 947 in the top,
-run 33) and shift at 100 MHz. Chain 111 is the ``apb_pclk`` domain's and
+hold at most 1,000 flip-flops (831 in a lane and 947 in the top, run 52)
+and shift at 100 MHz. Chain 111 is the ``apb_pclk`` domain's and
 shifts on ``apb_pclk``, and every other chain shifts on ``clk``. B0 keeps
 the chains. The memories are not covered by scan, and the block has no
 memory self-test.

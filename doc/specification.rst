@@ -765,7 +765,11 @@ above, 40,835 cells for a lane and 29,335 for the top's own logic, or
 274,345 for six lanes and the top. It is a corrected estimate of size and
 not a sign-off item. Each level's sign-off cell figure in section 11 stays
 at twice the plan's estimate and bounds only the synthesized count. The
-design is neither padded nor cut to meet any of these figures.
+design is neither padded nor cut to meet any of these figures. After the
+RTL change of commit 956c850, run 52 synthesized a lane to 49,677 cells
+with 13,283 registers and placed 59,335 cells and 2,989 taps, and the
+top's own logic to 33,444 cells with 14,254 registers, placed as 64,598
+cells and 9,028 taps.
 
 7.2 Lane outline
 ----------------
@@ -1227,16 +1231,16 @@ a clock domain, so no lock-up latch is needed. Chains are stitched by
 location after the first global placement and hold at most 1,000
 flip-flops each. Each level has sixteen chains, because the first
 synthesis gave about twice the flip-flops of the plan's estimate and eight
-chains a level would have held up to 1,734. The chains at placement are
-listed below.
+chains a level would have held up to 1,734. The chains at placement in
+run 52 are listed below.
 
 .. table:: Scan chains
 
    ======= ======== ============ ================================ =============================
    Level   Chains   Domain       ``scan_in`` bits at the top      Flip-flops at placement
    ======= ======== ============ ================================ =============================
-   Lane i  16       ``clk``      ``16i+15:16i``                   11,939, at most 747 a chain
-   Top     15       ``clk``      ``16 LANES+14 : 16 LANES``       12,136, at most 810 a chain
+   Lane i  16       ``clk``      ``16i+15:16i``                   13,283, at most 831 a chain
+   Top     15       ``clk``      ``16 LANES+14 : 16 LANES``       14,200, at most 947 a chain
    Top     1        ``apb_pclk`` ``16 LANES+15``                  54
    ======= ======== ============ ================================ =============================
 
@@ -1246,7 +1250,8 @@ runs the project's shift simulation on the routed netlist of each level of
 both steppings, the netlists of the hand-off. It passes a pattern through
 every chain, with each lane at the top replaced by one flip-flop a chain,
 and requires each chain to keep its length and its flip-flops' stitched
-order. Every chain of the four netlists has passed it.
+order. Every chain of run 52's four netlists passed it, in ``make
+scan-final-a0`` and ``make scan-final-b0``.
 
 10. Throughput
 ==============

@@ -82,6 +82,12 @@ first routed run.
    47   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
    48   top       routed       6        +11.3     0           +15.8  0          0         n/a         Top transition
    49   top       slew round   6        -71.0     -154.5      -12.1  n/a        7,203     n/a         Top transition (stopped)
+   50   lane      routed       6        +42.2     0           +18.0  n/a        n/a       9,058       RTL change
+   50   top       routed       6        +18.3     0           +15.9  n/a        n/a       11,910      RTL change
+   51   lane      routed       6        +41.7     0           +18.0  n/a        n/a       9,397       RTL change
+   51   top       detailed     6        stopped   stopped     n/a    420        521       n/a         RTL change (stopped)
+   52   lane      routed       6        +46.9     0           +17.9  33         0         10,627      RTL change
+   52   top       routed       6        +23.8     0           +15.3  309        0         11,994      RTL change
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -124,5 +130,9 @@ then with cut resistance in the round's extraction, are recorded in
 the channels, stopped in its slew round and is recorded there as well; its
 row gives the post-route repair's figures and the detailed router's first
 count. ``clean_signoff.rst`` records the sign-off of runs 35 and 44
-from a clean checkout. The other records are ``first_synthesis.rst``,
+from a clean checkout. Runs 50 to 52, the layouts of the changed RTL at
+commits c79d9fb, 3b76075 and 956c850, are recorded in ``rtl_change.rst``;
+their overflow is that left by an incremental global route before
+detailed routing, and n/a stands where the logs of a run were
+overwritten by the next. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.

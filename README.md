@@ -19,69 +19,72 @@ channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
-clean checkout. One such run, in a clean clone of commit c5f7a5a, gave
-SIGNOFF PASS on both levels of the first stepping and SIGNOFF OPEN on
-both levels of the second, and ended with exit 2 after 4 h 29 min
-([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). The state
-of each level is as follows.
+clean checkout. The RTL changed at commit 956c850 to mend five faults at
+the ports and in the drain (a descriptor check without its L + 3S term,
+stale bytes in a block that ends early, a short `rst_n` pulse that let a
+beat in, raw copies that held up the sequence coder, and a drain that
+sent each header as a chunk of its own), and `make signoff` now also
+shifts every chain of the final netlists and counts hold cells by master.
+No `make signoff` from a clean checkout has been run on the changed RTL.
+The state is as follows.
 
-- **First stepping (A0), both levels**: SIGNOFF PASS from a clean
-  checkout. `make signoff` in a clean clone of commit c5f7a5a with an
-  empty build folder rebuilt both levels to GDS, gave SIGNOFF PASS on the
-  lane (29 checks) and on the top (30 checks, the levels check reading
-  that lane's report), and passed flat timing in both modes at both
-  corners and the fourteen target checks. `make signoff-a0` alone had
-  done the same in a clean clone of 3451aad. The top's checks
-  include equivalence to the RTL, gate simulation, LVS, DRC (no judged
-  rule broken), routing, crossings, the power grid, static IR drop (1.47%
-  on VDD and 1.50% on VSS against 2.0%), electrical limits (worst data pin
-  113.9 ps against 160 ps) and slack in both modes at every corner (setup
-  +16.2 ps at SS, hold +13.4 ps at FF). The lane is run 35's build and the
-  top run 44's, with the figures recorded for them in
-  [runs/signoff.csv](runs/signoff.csv); a second build from another empty
-  folder gave the same files.
-- **Lane, second stepping (B0)**: the B0 round found nothing to repair
-  (hold +11.7 ps with 10 ps of uncertainty, worst data pin 98.2 ps) and
-  left the A0 layout unchanged. The B0 netlist is proved equal to A0's,
-  and the change-limit check passes. Its whole sign-off is SIGNOFF OPEN:
-  28 checks pass under the B0 limits, and the frozen and goals checks
-  stop because the layout equals its start, which is listed as a fault
-  of the sign-off tool in [signoff/pending](signoff/pending).
-- **Top, second stepping (B0)**: SIGNOFF OPEN on the levels check alone.
-  The B0 round on run 44 resized one driver. In `make signoff` from a
-  clean clone of c5f7a5a its whole sign-off passed 30 checks, among them
-  frozen (trees, pins, outline and upper grid kept), the change goals,
-  electrical (worst data pin 109.873 ps against 110 ps; A0 113.9 ps with
-  2 pins over) and slack at all corners (hold +8.4 ps at 10 ps of
-  uncertainty), and its levels check stops on the B0 lane's OPEN report.
-  Flat timing of both B0 levels, the B0 change limits and the B0-to-A0
-  proofs passed in the same run
-  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3).
+- **Function**: the bench passes all twelve runs of each level at commit
+  0cd9ff9, among them the new checks of each mend, each of which failed
+  on the RTL before its mend. The top's sign-off function checks (design,
+  bench, coverage, mutants) passed at 956c850.
+- **Layout of the changed RTL (run 52)**: both levels reach GDS with
+  `make layout`. The lane meets setup (+46.9 ps) and hold (+17.9 ps) on the
+  flow's extraction. The top meets them on the flow's extraction (setup
+  +23.8 ps, hold +15.3 ps), but its longest nets are too slow: the B0
+  round's extraction, which gives the cut layers their resistance as the
+  sign-off's does, reads its worst data pin at 213.4 ps, over both
+  steppings' limits (160 ps and 110 ps), with 19 pins over 110 ps
+  ([runs/rtl_change.rst](runs/rtl_change.rst)). The top is therefore
+  expected to fail the electrical check of its sign-off, and no layout run
+  has yet addressed it.
+- **Second stepping of run 52**: `make b0` left both levels unchanged. The
+  lane had nothing to repair, so its sign-off will stop on the tool fault
+  listed in [signoff/pending](signoff/pending); the top's one round made
+  its worst pin worse and was taken back.
+- **Last sign-off, of the earlier RTL**: one `make signoff` in a clean
+  clone of commit c5f7a5a gave SIGNOFF PASS on both levels of the first
+  stepping and SIGNOFF OPEN on both of the second
+  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). It
+  describes the RTL of commit e77c08c, not the present design.
 
-Flat timing of both A0 levels passes both modes at both corners without
-an allowance, and in run 44 the lanes' registers are clocked within 5.5 ps
-of the top's at both corners. Since run 42 every other M7 track over the
-lanes is blocked after global routing, which cut the coupling of the long
-nets from the port band to the spine: the A0 top's pins over the second
-stepping's 110 ps fell from 15 (worst 139.0 ps, run 39) to 2 (worst
-113.9 ps, run 44). Those two are the one target of the project's own that
-A0 still misses. Every open item stands in
-[signoff/pending](signoff/pending) with its figure and cause. CI passed
-all 17 steps at commit e6afea3 from a clean clone with an empty HOME, in
-555 s.
+Every open item stands in [signoff/pending](signoff/pending) with its
+figure and cause. CI passed all 17 steps at commit e6afea3, before the
+RTL change, and has not been run since.
 
 ## Targets and results
 
-Figures come from one `make signoff` in a clean clone of commit c5f7a5a
-([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). It
+The changed RTL has flow figures only, from run 52 at commit 956c850
+([runs/rtl_change.rst](runs/rtl_change.rst)) and the bench at commit
+0cd9ff9. They are given first.
+
+| Target | Required | Run 52 (flow and bench) | Status |
+|---|---|---|---|
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +46.9 ps, top +23.8 ps on the flow's extraction; top +1.8 ps on the B0 round's | not signed off |
+| Hold | met at FF, 5 ps (A0) and 10 ps (B0) uncertainty | lane +17.9 ps, top +15.3 ps; B0 round lane +12.4 ps, top +3.2 ps | not signed off |
+| Max transition | A0 160 ps data, B0 110 ps data | lane 99.2 ps; top 213.4 ps at `rebuffer45021/A`, 19 pins over 110 ps (B0 round's extraction) | open |
+| Throughput | 8 bytes of content a cycle a lane | 8.70 (52.2 B/cycle at six lanes, workload run); 9.97 incompressible (59.8); at eight lanes 64.3 and 59.9 B/cycle (`tests/run_lanes.sh`, specification, section 10.2) | met at six lanes in simulation |
+| Block time | max(L/4, S) + 64 cycles, raw max(L/32, S) + 64 | every shape of the `lone` run's block-time check within its bound | met in simulation |
+| Drain | D = ceil(B/32) + 1 | every timed frame of the `stall` run's drain check at its bound | met in simulation |
+| Hold buffers | under 8% of cell area, counted by master | lane 6.0%, top 7.4% (final stage's summary) | met, top close to the limit |
+| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); `make scan-final-a0` and `make scan-final-b0` passed every chain of run 52's four netlists | met |
+| Mutants | 85% of all, 70% of control | top draw 28 of 30 and 19 of 20 (sign-off function checks at 956c850) | met |
+| Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 64,598 = 420,608 at placement, without taps | over the estimate |
+| Sign-off | SIGNOFF PASS at every level, both steppings | not run on the changed RTL | open |
+
+The figures below come from one `make signoff` in a clean clone of commit
+c5f7a5a ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3),
+on the RTL before the change, with hold cells counted by name. It
 rebuilt run 35's lane and run 44's top and signed both off whole, ran
 flat timing and the target checks (`make flat-timing`, `make targets`) on
 them, then built both B0 levels by the B0 rounds, signed them off whole
 and ran their flat timing, change limits and proofs. B0 figures that the
 sign-off does not give come from the B0 rounds' own reports on OpenRCX's
-extraction, which the sign-off also uses. Commits after c5f7a5a change
-make files, records and documents, and the B0 levels rebuilt by the
-changed make files are identical to the run's. Run numbers refer to
+extraction, which the sign-off also uses. Run numbers refer to
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0 measured | B0 measured | Status |
@@ -125,15 +128,31 @@ typical-corner Liberty only, are estimates.
 - Rerouting a crossing net in the channels between the north lanes puts it
   back on M5 wherever its global route's column has no free M7 track, so
   the slew rounds cannot be relied on to lower those loads.
+- Between the fall of `rst_n` and the core's reset the top's units still
+  see the ungated handshakes, so they can take or pop a beat or a report
+  that never crossed the pins. The core's reset clears it two edges
+  later, and a `STATUS` read served in that window can count one frame
+  too many. This was found by reasoning and is not tested.
+- The reference model codes a compressed block that ends within its code
+  lengths as compressed with empty codes, where the RTL codes it raw as
+  the interface specification, section 3.1, states. No committed case
+  holds such a block, and the bench checks the RTL's behaviour.
+- The drain check's bound is exact at ceil(B/32) + 2 cycles a one-block
+  frame with an allowance where the checksum piece crosses a beat, and a
+  block drained as soon as it finishes coding can take one or two cycles
+  more than D, as the specification, section 10.1, states.
+- At eight lanes the workload meets 64 bytes a cycle by 0.3, and the
+  incompressible case gives 59.9 bytes a cycle, 7.5 a lane, without the
+  second drain path, which is not built.
 
 ## RTL freeze
 
-The RTL is frozen at commit e77c08c, the last commit that changed
-`rtl/`. Every netlist above was synthesized from it, coverage of both
-levels is in CI, and every surviving mutant of the lane's draw is answered
-in [tests/mutants.rst](tests/mutants.rst). From here on an RTL change
-needs a reason from a report, a review or a failing test. The outlines at
-RTL freeze are part of the locked limits that sign-off checks.
+The RTL was frozen at commit e77c08c and changed at commit 956c850 for
+the five faults named above, each with a check in the bench that failed
+before its mend. It is frozen again at 956c850; run 52 was synthesized
+from it. From here on an RTL change needs a reason from a report, a
+review or a failing test. The outlines at RTL freeze are part of the
+locked limits that sign-off checks.
 
 ## Layout
 
@@ -175,7 +194,9 @@ steps from a clean clone with an empty HOME in 555 s.
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
   stepping, the B0 change limits and the proofs of each B0 netlist against
-  A0's. Each level's output goes to `build/signoff-logs`, and a level
+  A0's, and a scan shift through every chain of each final netlist
+  (`make scan-final-a0`, `make scan-final-b0`, with `make scan-final-bad`
+  on two broken copies). Each level's output goes to `build/signoff-logs`, and a level
   counts as passed only on exit 0 and a last line of SIGNOFF PASS, since
   `signoff` exits 0 on SIGNOFF OPEN too; every step runs, and the target
   fails if any level or check did. `make signoff-a0` and `make signoff-b0`
