@@ -42,6 +42,14 @@ The state is as follows.
   ([runs/rtl_change.rst](runs/rtl_change.rst)). The top is therefore
   expected to fail the electrical check of its sign-off, and no layout run
   has yet addressed it.
+- **Lane sign-off of run 52**: `make signoff-a0` in the working build of
+  commit 956c850 gave SIGNOFF FAIL on the lane, with 26 checks passed. The
+  lane's die grew to 263.7 x 131.8 um (34,743 um2, against the locked
+  32,500), because its floorplan keeps 53% utilization and the changed
+  RTL has 17% more cell area; the top's die grew with it to 813.7 x
+  406.8 um, over its 310,000 um2. The lane's mutant draw caught 25 of 30
+  (83.3%, against 85%), and its recorded figures are the earlier RTL's.
+  Each stands in [signoff/pending](signoff/pending).
 - **Second stepping of run 52**: `make b0` left both levels unchanged. The
   lane had nothing to repair, so its sign-off will stop on the tool fault
   listed in [signoff/pending](signoff/pending); the top's one round made
@@ -72,9 +80,10 @@ The changed RTL has flow figures only, from run 52 at commit 956c850
 | Drain | D = ceil(B/32) + 1 | every timed frame of the `stall` run's drain check at its bound | met in simulation |
 | Hold buffers | under 8% of cell area, counted by master | lane 6.0%, top 7.4% (final stage's summary) | met, top close to the limit |
 | Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); `make scan-final-a0` and `make scan-final-b0` passed every chain of run 52's four netlists | met |
-| Mutants | 85% of all, 70% of control | top draw 28 of 30 and 19 of 20 (sign-off function checks at 956c850) | met |
+| Mutants | 85% of all, 70% of control | top draw 28 of 30 and 19 of 20 (sign-off function checks at 956c850); lane draw 25 of 30 (lane sign-off) | open on the lane |
 | Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 64,598 = 420,608 at placement, without taps | over the estimate |
-| Sign-off | SIGNOFF PASS at every level, both steppings | not run on the changed RTL | open |
+| Outlines | lane at most 32,500 um2, top at most 310,000 um2, 2:1 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,029 um2) | open |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF FAIL (goals, mutants, record; 26 passed) in `make signoff-a0` in the working build; no run from a clean checkout | open |
 
 The figures below come from one `make signoff` in a clean clone of commit
 c5f7a5a ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3),
