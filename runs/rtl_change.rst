@@ -84,11 +84,32 @@ extraction::
    pins over 110 ps                               19           15           19
    last round taken back                yes, since worst pin rose from 213.4 to 213.5 ps
 
-3. Not done
+3. Lane sign-off
+================
+
+``make signoff-a0`` in the working build of commit 956c850 signed off run
+52's lane first. It gave SIGNOFF FAIL with 26 checks passed::
+
+   FAIL  mutants      1 of 2 items passed, 2182 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+   FAIL  goals        2 of 3 items passed, 0 s
+           fail die_area_um2: 34743 (at most 32500)
+   FAIL  record       10 of 19 items passed, 0 s
+
+The lane floorplan sizes the core for 53% utilization, and the changed
+lane has 10,627 um2 of cells against run 35's 9,088, so its die grew
+from 254.4 x 127.4 um to 263.7 x 131.8 um. The top's floorplan places six
+such lanes and grew from 786.3 x 393.1 um to 813.7 x 406.8 um (331,029
+um2, against 310,000). The recorded figures that the record check reads
+are the earlier RTL's. Setup (+45.0 ps), hold (+17.4 ps), LVS, DRC,
+equivalence and the other checks passed.
+
+4. Not done
 ===========
 
-The top's worst pin on the B0 round's extraction is over the first
-stepping's 160 ps as well, so run 52's top is expected to fail the
-electrical check of its sign-off. No layout run has yet addressed it,
-and no ``make signoff`` from a clean checkout has been run on the
-changed RTL.
+The outlines must come back within the locked limits, by holding the
+dies at their locked size at a higher utilization or by a smaller drain
+queue that still meets the rate. The top's worst pin on the B0 round's
+extraction is over the first stepping's 160 ps as well. Neither has been
+tried, the lane's five surviving mutants are unanswered, and no ``make
+signoff`` from a clean checkout has been run on the changed RTL.
