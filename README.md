@@ -61,8 +61,9 @@ The state is as follows.
   describes the RTL of commit e77c08c, not the present design.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit e6afea3, before the
-RTL change, and has not been run since.
+figure and cause. CI passed all 17 steps at commit 37d401f from a clean
+clone with an empty HOME, in 898 s with a top sign-off running beside
+it.
 
 ## Targets and results
 
@@ -187,8 +188,8 @@ on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit e6afea3 it passed all 17
-steps from a clean clone with an empty HOME in 555 s.
+floorplan and scan target checks. At commit 37d401f it passed all 17
+steps from a clean clone with an empty HOME in 898 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
