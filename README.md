@@ -15,7 +15,7 @@ byte aligner onto a 512-bit egress stream, writes frame and block headers,
 appends the checksum and reports each frame's content size on a patch
 channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
-![Routed top of run 44: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
+![Routed top of run 52: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
@@ -166,15 +166,15 @@ locked limits that sign-off checks.
 
 ## Layout
 
-The lane is 254.4 x 127.4 um. Its six 256x128 SRAMs stand in two groups at
-the west and east ends with their pins facing the logic, the four code
-tables in the middle, and the stream ports with their registers in a band
-along the north edge. The top is 786.3 x 393.1 um, with the lanes in two
-rows of three, the spine between them and the port band along the north
-edge. The pictures show the routed levels without the supply rails and
-the top's M8 and M9 mesh.
+In run 52 the lane is 263.7 x 131.8 um, over its locked outline. Its six
+256x128 SRAMs stand in two groups at the west and east ends with their
+pins facing the logic, the four code tables in the middle, and the stream
+ports with their registers in a band along the north edge. The top is
+813.7 x 406.8 um, with the lanes in two rows of three, the spine between
+them and the port band along the north edge. The pictures show the routed
+levels without the supply rails and the top's M8 and M9 mesh.
 
-![Routed lane of run 35](doc/images/zfa_lane_routed.png)
+![Routed lane of run 52](doc/images/zfa_lane_routed.png)
 
 ## Use
 
