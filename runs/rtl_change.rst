@@ -104,8 +104,19 @@ um2, against 310,000). The recorded figures that the record check reads
 are the earlier RTL's. Setup (+45.0 ps), hold (+17.4 ps), LVS, DRC,
 equivalence and the other checks passed.
 
+The top's sign-off followed in the same run and was stopped after 1 h
+42 min, before its verdict, because the working time ended. By then
+design, bench, coverage, equivalence, gate simulation, mutants, crossings,
+placement and power had passed, and LVS had failed on three shorts in
+run 52's routed top::
+
+   FAIL  lvs          6 of 7 items passed, 5209 s
+           fail shorts: 3 shorts: net43268 to net64684, net43082 to net65114, net10443 to net35138
+
 4. Not done
 ===========
+
+The three shorts at the top are not yet located.
 
 The outlines must come back within the locked limits, by holding the
 dies at their locked size at a higher utilization or by a smaller drain

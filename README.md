@@ -49,7 +49,9 @@ The state is as follows.
   RTL has 17% more cell area; the top's die grew with it to 813.7 x
   406.8 um, over its 310,000 um2. The lane's mutant draw caught 25 of 30
   (83.3%, against 85%), and its recorded figures are the earlier RTL's.
-  Each stands in [signoff/pending](signoff/pending).
+  Each stands in [signoff/pending](signoff/pending). The top's sign-off
+  in the same run was stopped before its verdict; by then its LVS had
+  failed on three shorts in run 52's routed top, not yet located.
 - **Second stepping of run 52**: `make b0` left both levels unchanged. The
   lane had nothing to repair, so its sign-off will stop on the tool fault
   listed in [signoff/pending](signoff/pending); the top's one round made
