@@ -143,8 +143,10 @@ typical-corner Liberty only, are estimates.
 - Between the fall of `rst_n` and the core's reset the top's units still
   see the ungated handshakes, so they can take or pop a beat or a report
   that never crossed the pins. The core's reset clears it two edges
-  later, and a `STATUS` read served in that window can count one frame
-  too many. This was found by reasoning and is not tested.
+  later. No register read shows it: a read served before the core's
+  reset acts returns what crossed the pins, since a popped frame reaches
+  the frame count only after that read has taken its data. The
+  testbench has no test of this window.
 - The reference model codes a compressed block that ends within its code
   lengths as compressed with empty codes, where the RTL codes it raw as
   the interface specification, section 3.1, states. No committed case
