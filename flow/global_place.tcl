@@ -101,6 +101,139 @@ dict for {name ports} $pins_of {
 puts "Port band: [llength $held] registers held over their pins"
 
 # ----------------------------------------------------------------------
+# Logic that serves only the band
+# ----------------------------------------------------------------------
+
+# Left to the placer, the muxes in front of the band registers and the inverters
+# and buffers between them and the output pins went to the spine, so each bit of a
+# stream crossed the north row of lanes up to four times (run 53: 3,629 nets
+# between band and spine for about 1,100 stream bits). The registers named by
+# PORT_BAND_REGISTERS (the egress skid buffer) join the band, and so does every
+# cell whose outputs reach only band cells and band pins. Each is held at the mean
+# place of the band cells that it drives.
+set band_registers {}
+if {[info exists ::env(PORT_BAND_REGISTERS)]} { set band_registers $::env(PORT_BAND_REGISTERS) }
+set band_feeders [expr {[info exists ::env(PORT_BAND_FEEDERS)] && $::env(PORT_BAND_FEEDERS)}]
+set members [dict create]
+foreach inst $held {
+    dict set members [$inst getName] 1
+}
+foreach pattern $band_registers {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+            dict set members [$inst getName] 1
+        }
+    }
+}
+
+proc band_loads_only {inst members} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            if {![dict exists $::band_ports [$bterm getName]]} { return 0 }
+            incr loads
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            if {![dict exists $members [[$load getInst] getName]]} { return 0 }
+            incr loads
+        }
+    }
+    return [expr {$loads > 0}]
+}
+
+proc band_drivers {inst} {
+    set drivers {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { lappend drivers [$driver getInst] }
+        }
+    }
+    return $drivers
+}
+
+# Drivers of the band's output pins
+set port_drivers {}
+foreach port $outputs {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { lappend port_drivers [$driver getInst] }
+    }
+}
+
+set added {}
+for {set level 0} {$band_feeders && $level < $levels} {incr level} {
+    set found {}
+    set drivers $port_drivers
+    dict for {name -} $members {
+        lappend drivers {*}[band_drivers [$block findInst $name]]
+    }
+    foreach driver $drivers {
+        set master [$driver getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $members [$driver getName]]} continue
+        if {[band_loads_only $driver $members]} { lappend found $driver }
+    }
+    if {![llength $found]} break
+    foreach inst $found {
+        if {![dict exists $members [$inst getName]]} {
+            dict set members [$inst getName] 1
+            lappend added $inst
+        }
+    }
+}
+
+foreach pattern $band_registers {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]
+            && [$inst getPlacementStatus] ne "FIRM"} {
+            lappend added $inst
+        }
+    }
+}
+
+# Places, loads first, since each cell stands by the band cells that it drives
+proc band_place {inst} {
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [[$load getInst] getPlacementStatus] ne "FIRM"} continue
+            set sum [expr {$sum + [lindex [[$load getInst] getLocation] 0]}]
+            incr count
+        }
+        foreach bterm [[$iterm getNet] getBTerms] {
+            set sum [expr {$sum + [port_x [list [$bterm getName]]]}]
+            incr count
+        }
+    }
+    if {$count == 0} { return "" }
+    expr {round($sum / $count)}
+}
+
+set pending $added
+for {set pass 0} {$pass < 2 * $levels && [llength $pending]} {incr pass} {
+    set left {}
+    foreach inst $pending {
+        set x [band_place $inst]
+        if {$x eq ""} { lappend left $inst; continue }
+        set width [[$inst getMaster] getWidth]
+        $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - $width))}] $band_y
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+    }
+    set pending $left
+}
+puts "Port band: [expr {[llength $added] - [llength $pending]}] cells that serve only the band held with its registers, [llength $pending] without a place"
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 

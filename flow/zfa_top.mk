@@ -82,6 +82,10 @@ PLACE_DENSITY       = 0.60
 PORT_BAND           = $(NORTH_BAND)
 PORT_BAND_PORTS     = in_* out_* patch_*
 PORT_BAND_LEVELS    = 4
+# The muxes, inverters and buffers that serve only the band join it, and the egress
+# skid buffer stands with the output registers that it feeds (flow/global_place.tcl).
+PORT_BAND_FEEDERS   = 1
+PORT_BAND_REGISTERS = u_egress.skid_*
 PLACE_REPAIR_TIMING = 1
 # Buffers on the outputs joined the scan outputs' nets, which the chains had
 # already wired to the lanes' pins, into loops with two drivers each.
