@@ -87,7 +87,8 @@ $(STAND_IN)/zfa_top.spef: $(STAND_IN_DEF) checks/stand_in.tcl
 
 # Each run must print the named FAIL line and exit non-zero. The flat run takes
 # the lane alone with uncertainty beyond its slack, the targets small layouts
-# that miss every target, and one of each has an input that does not exist.
+# that miss every target, and one of each has an input that does not exist. The
+# route check takes two of the violations that run 52's slew round left.
 BAD       := checks/bad
 BAD_OUT   := $(CHECKS_BUILD)/bad
 must_fail  = @echo "bad input: $(1)"; mkdir -p $(BAD_OUT); \
@@ -122,4 +123,10 @@ checks-bad-input:
 	    --top-netlist $(BAD)/top.v --top-spef $(BAD)/top.spef --top-sdc $(BAD)/top.sdc \
 	    --out $(BAD_OUT)/targets_missing --report $(BAD_OUT)/targets_missing.rpt,\
 	    "SLVT share: missing input")
+	@echo "bad input: route_clean"; mkdir -p $(BAD_OUT); \
+	echo 'source flow/reroute.tcl; check_route_clean $(BAD)/route_drc.rpt' > $(BAD_OUT)/route_clean.tcl; \
+	if tclsh $(BAD_OUT)/route_clean.tcl > $(BAD_OUT)/route_clean.txt 2>&1; then \
+	    echo "route_clean passed a bad input"; exit 1; fi; \
+	grep -q "Route: 2 violations left" $(BAD_OUT)/route_clean.txt || { echo "route_clean gave no count"; exit 1; }; \
+	grep "violations left" $(BAD_OUT)/route_clean.txt
 	@echo "bad input: every check failed as it should"

@@ -34,4 +34,18 @@ proc incremental_route {report} {
             -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
             -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
     }
+
+    check_route_clean $report
+}
+
+# A stage never passes a route with violations on: shorts that the slew round left
+# on M7 reached the GDS and failed LVS (run 52).
+proc check_route_clean {report} {
+    set channel [open $report]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    if {$count > 0} {
+        error "Route: $count violations left (see $report)"
+    }
+    puts "Route: no violations left"
 }

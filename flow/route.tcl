@@ -26,6 +26,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {$::env(CHANNEL_LAYERS) ne ""} {
     source flow/channels.tcl
 }
+source flow/reroute.tcl
 
 set reports $::env(REPORTS)
 
@@ -220,6 +221,7 @@ if {$::env(STAGE_STEP) eq "global"} {
     detailed_route -output_drc $reports/route_drc.rpt \
         -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    check_route_clean $reports/route_drc.rpt
 }
 
 write_db  $::env(STAGE_OUT)
