@@ -113,14 +113,102 @@ run 52's routed top::
    FAIL  lvs          6 of 7 items passed, 5209 s
            fail shorts: 3 shorts: net43268 to net64684, net43082 to net65114, net10443 to net35138
 
-4. Not done
+4. Band logic and a clean slew round (run 53)
+=============================================
+
+Cause
+-----
+
+The three shorts that LVS found in run 52 came from its slew round. The
+round widened 25 nets that cross the north row of lanes and routed them
+again, and its incremental route ended with 8 violations, which the flow
+did not check, so the GDS took them on::
+
+   Violations left: 3 Short on M7, 2 Lef58EolKeepOut on M2, 1 Corner Spacing on M4, ...
+   violation type: Short
+           srcs: net:net43268 net:net64684
+           bbox = (275.8400, 253.3650) - (275.8720, 385.4510) on Layer M7
+
+Both nets of each short run the height of the middle north lane on one
+M7 track near its west edge (x = 275.9 and 281.9 um). The same place
+held the worst transitions: 28 pins over 100 ps ahead of the round on
+OpenRCX's extraction (worst ``rebuffer28335/A``, 187.1 ps), all but six
+of them between x = 257 and 281 um, on nets of 200 to 270 um that
+detour on M6 and M7 where the direct crossing is 145 um.
+
+The placement gave the cause. 3,629 nets joined the north band to the
+spine, for about 1,100 stream bits. The band held the port registers, but
+their next-state muxes, the inverters and output buffers behind the
+egress registers and the egress skid buffer stood in the top rows of the
+spine, so a bit crossed the row of lanes up to four times::
+
+   in_tdata[300] -> input30476 (band) -> u_ingress.skid_data[300] (band)
+                                      -> _41022_ AO32x1 at y = 250.6 um (spine)
+   u_egress.out_tdata[300] (band) -> _34922_ INVx1 at y = 250.8 um (spine)
+                                  -> output_buffer_out_tdata_300_ at y = 250.3 um (spine) -> out_tdata[300]
+
+Fix
+---
+
+Global placement (``flow/global_place.tcl``) now holds in the band, with
+its registers, every cell whose outputs reach only band cells and band
+pins, found from the band registers and output pins back through up to
+four levels, and the registers that ``PORT_BAND_REGISTERS`` names (the
+egress skid buffer). Each stands at the mean place of the band cells and
+pins that it drives. At the top that adds 4,940 cells to the 1,706 band
+registers. Every detailed and incremental route now fails its stage when
+the router's report lists a violation (``check_route_clean`` in
+``flow/reroute.tcl``), and ``make checks-bad-input`` shows it failing on
+two of run 52's violations.
+
+Run 53 is commit ccb7173: run 52's lane (DEF and views equal byte for
+byte) and the top rebuilt from global placement, at 8 threads.
+
+.. table:: Top of runs 52 and 53 (flow figures; OpenRCX rows from the slew round and the B0 round)
+
+   ============================================= ============== ==============
+   Figure                                        Run 52         Run 53
+   ============================================= ============== ==============
+   Nets between north band and spine, placed     3,629          1,597
+   Trial global route at placement (edges short) 38             2
+   Setup at placement, SS (ps)                   -62.8          -71.0
+   Pins over 100 ps ahead of the slew round      28 (187.1)     2
+   Nets widened and routed again by the round    25             1
+   Router violations left by the slew round      8              0
+   Setup, flow, SS (ps)                          +23.8          +10.4
+   Hold, flow, FF (ps)                           +15.3          +16.0
+   Worst data pin, OpenRCX, A0 (ps)              213.4          104.8
+   Pins over 110 ps, OpenRCX, A0                 19             0
+   Cell area (um2)                               11,994         12,029
+   Hold cells by master                          7.4%           7.04%
+   ============================================= ============== ==============
+
+The worst path at placement is still the one from ``rst_n`` to
+``out_tvalid`` (-71.0 ps), which the post-route repair meets.
+``signoff run --only slack,electrical`` on run 53's top, in its own
+output folder, passed both checks (25 min at four checks at once)::
+
+   PASS  electrical   13 of 13 items passed, 1529 s
+   PASS  slack        42 of 42 items passed, 1530 s
+   figures: period_ns=1 setup_slack_ns=0.020192 hold_slack_ns=0.009922
+   slew/func/SS: 0 pins over; worst rebuffer58721/A 0.1048 ns (at most 0.16)
+
+``make b0`` on run 53 took 8 min 28 s. The lane's round again found
+nothing to change (hold +12.35 ps at 10 ps of uncertainty, worst pin
+99.2 ps). The top's two rounds resized 3 drivers and widened 3 nets, and
+left setup +20.27 ps, hold +4.87 ps at 10 ps of uncertainty and a worst
+pin of 104.2 ps (``rebuffer11215/A``), with no pin over 110 ps. On run
+53 with its B0 round, ``make targets`` passed all fifteen lines (top hold
+cells 7.04% by master, lane utilization 55.2% at placement, level skew
+-5.8 to +3.3 ps), ``make flat-timing`` passed its four checks (setup
++27.8 ps, hold +7.8 ps functional and +9.2 ps shift), and ``make
+scan-final-a0 scan-final-b0`` shifted every chain of the four final
+netlists (16 in each lane, 112 at the top).
+
+5. Not done
 ===========
 
-The three shorts at the top are not yet located.
-
-The outlines must come back within the locked limits, by holding the
-dies at their locked size at a higher utilization or by a smaller drain
-queue that still meets the rate. The top's worst pin on the B0 round's
-extraction is over the first stepping's 160 ps as well. Neither has been
-tried, the lane's five surviving mutants are unanswered, and no ``make
-signoff`` from a clean checkout has been run on the changed RTL.
+The outlines stay as the requirements' 53% lane utilization gives them
+(``signoff/pending``, the die area rows), the lane's unanswered mutants
+are listed in ``tests/mutants.rst``, section 3, and no ``make signoff``
+from a clean checkout has been run on the changed RTL.

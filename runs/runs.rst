@@ -87,7 +87,8 @@ first routed run.
    51   lane      routed       6        +41.7     0           +18.0  n/a        n/a       9,397       RTL change
    51   top       detailed     6        stopped   stopped     n/a    420        521       n/a         RTL change (stopped)
    52   lane      routed       6        +46.9     0           +17.9  33         0         10,627      RTL change
-   52   top       routed       6        +23.8     0           +15.3  309        0         11,994      RTL change
+   52   top       routed       6        +23.8     0           +15.3  309        8         11,994      RTL change
+   53   top       routed       6        +10.4     0           +16.0  1          0         12,029      RTL change, band logic
    ==== ========= ============ ======== ========= =========== ====== ========== ========= =========== ==============================
 
 Run 1 synthesized the RTL as it stood just before commit dcb2fcd, runs 2
@@ -134,5 +135,8 @@ from a clean checkout. Runs 50 to 52, the layouts of the changed RTL at
 commits c79d9fb, 3b76075 and 956c850, are recorded in ``rtl_change.rst``;
 their overflow is that left by an incremental global route before
 detailed routing, and n/a stands where the logs of a run were
-overwritten by the next. The other records are ``first_synthesis.rst``,
+overwritten by the next. Run 52's top DRC count is that of its slew
+round, which left 8 violations after a clean detailed route. Run 53, run
+52's lane with the top of commit ccb7173 (band logic in the north band),
+is recorded there too; its overflow is the global route's last count. The other records are ``first_synthesis.rst``,
 ``top_placement.rst`` and ``cell_kinds.rst``.
