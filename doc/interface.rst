@@ -180,6 +180,9 @@ number of ``LANES`` or above, is accepted and dropped, and sets
 lane, which sets ``ERROR.ORDER`` and drops it. An out-of-order beat that
 carries ``in_tlast`` still ends its block.
 
+The bytes of a block's last tree, literal or sequence beat that lie past
+the block's T, L or S are ignored, and their values are free.
+
 3.1 Block descriptor
 --------------------
 
