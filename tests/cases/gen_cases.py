@@ -7,6 +7,7 @@
 import argparse
 import copy
 import json
+import math
 import random
 import sys
 import zlib
@@ -17,13 +18,14 @@ sys.path.insert(0, str(HERE.parent.parent))
 
 from model import MODE_RAW, assemble  # noqa: E402
 from model.assembler import DEFAULT_WINDOW, ERROR_DESC  # noqa: E402
-from model.beats import MODE_COMPRESSED  # noqa: E402
+from model.beats import KIND_LITERALS, KIND_SEQUENCES, KIND_TREE, MODE_COMPRESSED, Beat, kind_of  # noqa: E402
 from model.cluster import (  # noqa: E402
-    MODE_NAMES, BlockSpec, Cluster, block_beats, check_tree, entropy_source,
+    MODE_NAMES, BlockSpec, Cluster, LiteralSource, block_beats, check_tree, entropy_source,
     limited_lengths, schedule, uniform_source,
 )
 from model.block import block_body, literal_section  # noqa: E402
 from model.reference import check_frames  # noqa: E402
+from model.tree import tree_description  # noqa: E402
 
 SEED = 8878
 LANES = 6
@@ -291,6 +293,120 @@ def case_drain(cluster):
                       6, three_chunk_end, "a last row that reaches a third chunk")
 
 
+def with_filler(plan, rng):
+    """Nonzero bytes beyond the block's counts in its last tree, literal and
+    sequence beats, where the interface leaves the content open."""
+    descriptor = plan.descriptor
+    used = {
+        KIND_TREE: descriptor.tree_length % 64,
+        KIND_LITERALS: descriptor.literal_count % 64,
+        KIND_SEQUENCES: 8 * (descriptor.sequence_count % 8),
+    }
+    last = {}
+    for index, beat in enumerate(plan.beats):
+        last[kind_of(beat.tuser)] = index
+    for kind, index in last.items():
+        if not used.get(kind):
+            continue
+        data = bytearray(plan.beats[index].tdata.to_bytes(64, "little"))
+        for position in range(used[kind], 64):
+            data[position] = rng.randrange(1, 256)
+        beat = plan.beats[index]
+        plan.beats[index] = Beat(int.from_bytes(data, "little"), beat.tuser, beat.tlast)
+
+
+def cuts(rng, literal_count, sequence_count):
+    """Literal lengths of the sequences, the first at least one."""
+    points = sorted(rng.randint(1, literal_count) for _ in range(sequence_count))
+    return [high - low for low, high in zip([0] + points, points)]
+
+
+def case_filler(cluster):
+    rng = cluster.rng
+    random_bytes = uniform_source(range(256))
+
+    # Raw literals of every count mod 32 on every lane, without and with
+    # sequences, so that a body byte lands right behind every row end
+    for residue in range(32):
+        for with_sequences in (False, True):
+            specs = []
+            for _ in range(cluster.lanes):
+                count = 32 * rng.randint(0 if residue else 1, 3) + residue
+                sequences = rng.randint(1, 6) if with_sequences else 0
+                specs.append(BlockSpec(literal_count=count, sequence_count=sequences,
+                                       literal_lengths=cuts(rng, count, sequences),
+                                       match_lengths=[rng.randint(3, 40) for _ in range(sequences)],
+                                       mode="raw", source=random_bytes))
+            plans, _ = cluster.frame(specs)
+            for plan in plans:
+                with_filler(plan, rng)
+
+    # Compressed literals with trees of many lengths
+    for alphabet in (2, 5, 17, 40, 90, 128):
+        source = entropy_source(rng, 0.6 * math.log2(alphabet) + 0.5, alphabet)
+        specs = [BlockSpec(size=rng.randint(300, 1500), literal_fraction=0.7, source=source, mode="compressed")
+                 for _ in range(cluster.lanes)]
+        plans, _ = cluster.frame(specs)
+        for plan in plans:
+            with_filler(plan, rng)
+
+
+def complete_code(rng, symbols, longest=11, with_one=False):
+    """Code lengths of a complete prefix code, grown by splitting random leaves."""
+    leaves = [1, 1]
+    while len(leaves) < symbols:
+        choices = [index for index, length in enumerate(leaves)
+                   if length < longest and not (with_one and index == 0)]
+        index = rng.choice(choices)
+        leaves[index] += 1
+        leaves.append(leaves[index])
+    return leaves
+
+
+def give_codes(plans, lengths_of):
+    """Each compressed block's own code, in place of the histogram's."""
+    for plan, lengths in zip(plans, lengths_of):
+        plan.lengths = lengths
+        plan.tree = tree_description(lengths)
+        plan.descriptor.tree_length = len(plan.tree)
+        plan.beats = block_beats(plan)
+
+
+def case_lengths(cluster):
+    rng = cluster.rng
+
+    # Fixed codes, then random ones with and without a length-1 symbol
+    codes = [
+        list(range(1, 11)) + [11, 11],
+        [1, 2, 2],
+        [1, 2, 3, 3],
+        [2, 2, 2, 3, 3],
+        [1, 3, 3, 3, 3],
+    ]
+    for symbols in (12, 20, 33, 60, 100):
+        codes.append(complete_code(rng, symbols, with_one=True))
+        codes.append(complete_code(rng, symbols))
+    for code in codes:
+        lengths_of = []
+        specs = []
+        for _ in range(cluster.lanes):
+            symbols = rng.sample(range(256), len(code))
+            order = rng.sample(code, len(code))
+            lengths = [0] * 256
+            for symbol, length in zip(symbols, order):
+                lengths[symbol] = length
+            lengths_of.append(lengths)
+            source = LiteralSource(symbols, [2.0 ** -length for length in order])
+            count = rng.randint(600, 1600)
+            sequences = rng.randint(0, 40)
+            specs.append(BlockSpec(literal_count=count, sequence_count=sequences,
+                                   literal_lengths=cuts(rng, count, sequences),
+                                   match_lengths=[rng.randint(3, 30) for _ in range(sequences)],
+                                   mode="compressed", source=source))
+        plans, _ = cluster.frame(specs)
+        give_codes(plans, lengths_of)
+
+
 def workload(cluster, source):
     for _ in range(6):
         cluster.frame([
@@ -320,6 +436,8 @@ CASES = {
     "workload": case_workload,
     "incompressible": case_incompressible,
     "drain": case_drain,
+    "filler": case_filler,
+    "lengths": case_lengths,
 }
 
 # Window_Descriptor of the cases that need more than the reset window,

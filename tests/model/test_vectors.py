@@ -14,15 +14,15 @@ import pytest
 from model import Beat, Descriptor, EgressBeat, Patch, assemble
 from model.assembler import DEFAULT_WINDOW, ERROR_DESC
 from model.beats import (
-    KIND_DESCRIPTOR, KIND_LITERALS, KIND_SEQUENCES, beat_bytes, kind_of, lane_of,
-    sequences_from_beats,
+    KIND_DESCRIPTOR, KIND_LENGTHS, KIND_LITERALS, KIND_SEQUENCES, KIND_TREE, beat_bytes, kind_of,
+    lane_of, lengths_from_beats, sequences_from_beats,
 )
 from model.reference import check_frames, frames_from_egress
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
 NAMES = [
     "edges", "random", "allfinish", "burst", "lone", "block_time", "far", "tables", "small",
-    "workload", "incompressible", "drain",
+    "workload", "incompressible", "drain", "filler", "lengths",
 ]
 WIDTHS = {"ingress.hex": 131, "egress.hex": 145, "patch.hex": 20, "counts.hex": 8}
 
@@ -229,6 +229,53 @@ def test_tables_shape():
     # compressed blocks come back to every lane
     compressed = [block["lane"] for block in later if block["mode"] == "compressed"]
     assert sorted(compressed) == list(range(lanes))
+
+
+def blocks_with_beats(name):
+    """Descriptor and beats of each block, in descriptor order."""
+    ingress, _, _, _ = load(name)
+    open_blocks = {}
+    order = []
+    for beat in ingress:
+        lane = lane_of(beat.tuser)
+        if kind_of(beat.tuser) == KIND_DESCRIPTOR:
+            open_blocks[lane] = (lane, Descriptor.unpack(beat.tdata), [])
+            order.append(open_blocks[lane])
+        else:
+            open_blocks[lane][2].append(beat)
+    return order
+
+
+def test_filler_shape():
+    raw = {}
+    for lane, descriptor, beats in blocks_with_beats("filler"):
+        last = {kind_of(beat.tuser): beat.tdata for beat in beats}
+        used = {KIND_TREE: descriptor.tree_length % 64, KIND_LITERALS: descriptor.literal_count % 64,
+                KIND_SEQUENCES: 8 * (descriptor.sequence_count % 8)}
+        for kind, count in used.items():
+            if count and kind in last:
+                assert all(beat_bytes(last[kind])[count:]), (lane, descriptor)
+        if descriptor.mode == 0:
+            raw.setdefault(lane, set()).add((descriptor.literal_count % 32, descriptor.sequence_count > 0))
+
+    # every count mod 32 on every lane, without and with sequences
+    assert all(raw[lane] == {(residue, sequences) for residue in range(32) for sequences in (False, True)}
+               for lane in range(6))
+
+
+def test_lengths_shape():
+    per_lane = {}
+    for lane, descriptor, beats in blocks_with_beats("lengths"):
+        assert descriptor.mode == 2
+        lengths = lengths_from_beats([beat.tdata for beat in beats if kind_of(beat.tuser) == KIND_LENGTHS])
+        assert sum(2.0 ** -length for length in lengths if length) == 1.0
+        per_lane.setdefault(lane, []).append([lengths.count(length) for length in range(12)])
+
+    # each lane sees a code with every length from 1 to 11, and codes with a
+    # length-1 symbol beside one, two or no length-2 symbols
+    for counts in per_lane.values():
+        assert any(all(count[length] for length in range(1, 12)) for count in counts)
+        assert {count[2] for count in counts if count[1]} >= {0, 1, 2}
 
 
 def test_tree_size_within_limits():
