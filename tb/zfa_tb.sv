@@ -924,6 +924,20 @@ module zfa_tb;
     run_whole_case(pick_case(name));
   endtask
 
+  // Two more cases run after the edges case, as the bench takes twelve runs
+  // at most. Each starts from a reset, so that its first block goes to lane
+  // 0, and the reset waits for apb_pready of the last read to fall.
+  task automatic test_edges();
+    string more [2] = '{"filler", "lengths"};
+
+    run_whole_case(pick_case("edges"));
+    foreach (more[index]) begin
+      repeat (2) @(posedge apb_pclk);
+      reset_all();
+      run_whole_case(pick_case(more[index]));
+    end
+  endtask
+
   task automatic test_random();
     ingress_gap_percent = 25;
     egress_ready_mode   = 1;
@@ -1983,7 +1997,7 @@ module zfa_tb;
     check_id();
 
     case (test_name)
-      "edges":             test_plain("edges");
+      "edges":             test_edges();
       "random":            test_random();
       "stall":             test_stall();
       "allfinish":         test_plain("allfinish");
