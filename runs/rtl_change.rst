@@ -205,10 +205,70 @@ cells 7.04% by master, lane utilization 55.2% at placement, level skew
 scan-final-a0 scan-final-b0`` shifted every chain of the four final
 netlists (16 in each lane, 112 at the top).
 
-5. Not done
+5. First stepping signed off from a clean checkout
+==================================================
+
+``make signoff-a0`` ran in a clean clone of commit 7cc472a from 20:44 on
+23 December 2026, with CI beside it for its first ten minutes. It
+rebuilt both levels to GDS in 16 minutes, and the top's and the lane's
+DEF, netlist and GDS, and the top's SPEF, have the MD5 of the working
+build's run 53. It signed off the lane (18 minutes) and the top (2 h 2
+min) at eight checks at once, ran the flat timing, the target checks and
+the shift of every chain, and ended after 2 h 43 min with a peak of
+29.7 GB in one process and exit 2, since neither level is SIGNOFF PASS::
+
+   OPEN  goals        2 of 3 items passed, 0 s
+   OPEN  record       10 of 19 items passed, 0 s
+   SIGNOFF OPEN zfa_lane (not signed off): 27 passed; open: goals, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lvs          7 of 7 items passed, 2747 s
+   PASS  electrical   13 of 13 items passed, 4203 s
+   PASS  slack        42 of 42 items passed, 4209 s
+   PASS  drc          3 of 3 items passed, 4625 s
+   PASS  routing      6 of 6 items passed, 7309 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        3 of 4 items passed, 0 s
+   OPEN  record       15 of 21 items passed, 0 s
+   SIGNOFF OPEN zfa_top (not signed off): 27 passed; open: levels, goals, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every open item was listed: the die areas of both levels, the recorded
+figures of the earlier RTL, and at the top the levels check, which reads
+the lane's OPEN report. The lane's mutant draw caught 26 of 30 and 14 of
+20 in control logic with the ``filler`` case in the ``edges`` run
+(``tests/mutants.rst``, section 3). The top's LVS found no short and no
+open, and its worst data pin at SS is the one of section 4::
+
+   lvs shorts: 0 shorts
+   lvs opens: 0 of 86178 nets open
+   slew/func/SS: 0 pins over; worst rebuffer58721/A 0.1048 ns (at most 0.16)
+
+The flat timing passed its four checks (setup +27.8 ps, hold +7.8 ps
+functional and +9.2 ps shift), the fifteen target lines passed, and every
+chain of both final netlists shifted (16 in the lane, 112 at the top),
+while both breaks of ``scan-final-bad`` failed as they should.
+
+.. table:: Sign-off figures of run 53, first stepping
+
+   ============================== ==================== ====================
+   Figure                         Lane                 Top
+   ============================== ==================== ====================
+   Setup slack, SS                +45.0 ps             +20.2 ps
+   Hold slack, FF, 5 ps           +17.4 ps             +9.9 ps
+   Worst data pin, SS             99.3 ps              104.8 ps
+   Static drop, worse rail        0.57%                1.49% (VDD)
+   Power, TT, workload            70.0 mW              457.7 mW (six lanes)
+   Cell area                      10,627 um2           12,029 um2
+   Wire length                    0.552 m              1.627 m
+   Mutants, all and control       26/30, 14/20         28/30, 19/20
+   ============================== ==================== ====================
+
+These figures now stand in ``runs/signoff.csv`` for both A0 levels; the
+B0 rows are still the earlier RTL's.
+
+6. Not done
 ===========
 
 The outlines stay as the requirements' 53% lane utilization gives them
-(``signoff/pending``, the die area rows), the lane's unanswered mutants
-are listed in ``tests/mutants.rst``, section 3, and no ``make signoff``
-from a clean checkout has been run on the changed RTL.
+(``signoff/pending``, the die area rows). Neither B0 level of the changed
+RTL has been signed off, and no whole ``make signoff`` from a clean
+checkout has been run on it.

@@ -33,25 +33,25 @@ zfa_lane_b0,setup_slack_ns,0.02434
 zfa_lane_b0,synth_cells,41174
 zfa_lane_b0,timed_endpoints,50642
 zfa_lane_b0,wire_length_um,473032
-zfa_top,bench_bytes_per_cycle,51.336
-zfa_top,bench_cycles,6383
-zfa_top,bench_incompressible_bytes_per_cycle,55.737
+zfa_top,bench_bytes_per_cycle,52.203
+zfa_top,bench_cycles,6277
+zfa_top,bench_incompressible_bytes_per_cycle,59.839
 zfa_top,bench_lanes,6
-zfa_top,bytes_per_cycle_per_lane,8.556
-zfa_top,cell_area_um2,11785
-zfa_top,core_area_um2,204941
-zfa_top,die_area_um2,309129
+zfa_top,bytes_per_cycle_per_lane,8.7005
+zfa_top,cell_area_um2,12029.4
+zfa_top,core_area_um2,219546
+zfa_top,die_area_um2,331031
 zfa_top,die_aspect,2
 zfa_top,excepted_endpoints,572
 zfa_top,exceptions,20
-zfa_top,hold_slack_ns,0.013362
+zfa_top,hold_slack_ns,0.009922
 zfa_top,max_delays_ns,11
 zfa_top,period_ns,1
-zfa_top,power_mw,446.981
-zfa_top,setup_slack_ns,0.016158
-zfa_top,synth_cells,33364
+zfa_top,power_mw,457.714
+zfa_top,setup_slack_ns,0.020192
+zfa_top,synth_cells,33438
 zfa_top,timed_endpoints,64348
-zfa_top,wire_length_um,1.55693e+06
+zfa_top,wire_length_um,1.62659e+06
 zfa_top_b0,bench_bytes_per_cycle,51.336
 zfa_top_b0,bench_cycles,6383
 zfa_top_b0,bench_incompressible_bytes_per_cycle,55.737

@@ -15,7 +15,7 @@ byte aligner onto a 512-bit egress stream, writes frame and block headers,
 appends the checksum and reports each frame's content size on a patch
 channel. It is built in ASAP7 at 1.0 GHz as six hardened lanes and a top.
 
-![Routed top of run 52: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
+![Routed top of run 53: two rows of three lanes, the spine between them and the port band along the north edge](doc/images/zfa_top_routed_small.png)
 
 The design is **not signed off**. It is signed off only where every
 level of both steppings gives SIGNOFF PASS in one `make signoff` from a
@@ -25,68 +25,71 @@ stale bytes in a block that ends early, a short `rst_n` pulse that let a
 beat in, raw copies that held up the sequence coder, and a drain that
 sent each header as a chunk of its own), and `make signoff` now also
 shifts every chain of the final netlists and counts hold cells by master.
-No `make signoff` from a clean checkout has been run on the changed RTL.
 The state is as follows.
 
-- **Function**: the bench passes all twelve runs of each level at commit
-  0cd9ff9, among them the new checks of each mend, each of which failed
-  on the RTL before its mend. The top's sign-off function checks (design,
-  bench, coverage, mutants) passed at 956c850.
-- **Layout of the changed RTL (run 52)**: both levels reach GDS with
-  `make layout`. The lane meets setup (+46.9 ps) and hold (+17.9 ps) on the
-  flow's extraction. The top meets them on the flow's extraction (setup
-  +23.8 ps, hold +15.3 ps), but its longest nets are too slow: the B0
-  round's extraction, which gives the cut layers their resistance as the
-  sign-off's does, reads its worst data pin at 213.4 ps, over both
-  steppings' limits (160 ps and 110 ps), with 19 pins over 110 ps
-  ([runs/rtl_change.rst](runs/rtl_change.rst)). The top is therefore
-  expected to fail the electrical check of its sign-off, and no layout run
-  has yet addressed it.
-- **Lane sign-off of run 52**: `make signoff-a0` in the working build of
-  commit 956c850 gave SIGNOFF FAIL on the lane, with 26 checks passed. The
-  lane's die grew to 263.7 x 131.8 um (34,743 um2, against the locked
-  32,500), because its floorplan keeps 53% utilization and the changed
-  RTL has 17% more cell area; the top's die grew with it to 813.7 x
-  406.8 um, over its 310,000 um2. The lane's mutant draw caught 25 of 30
-  (83.3%, against 85%), and its recorded figures are the earlier RTL's.
-  Each stands in [signoff/pending](signoff/pending). The top's sign-off
-  in the same run was stopped before its verdict; by then its LVS had
-  failed on three shorts in run 52's routed top, not yet located.
-- **Second stepping of run 52**: `make b0` left both levels unchanged. The
-  lane had nothing to repair, so its sign-off will stop on the tool fault
-  listed in [signoff/pending](signoff/pending); the top's one round made
-  its worst pin worse and was taken back.
-- **Last sign-off, of the earlier RTL**: one `make signoff` in a clean
-  clone of commit c5f7a5a gave SIGNOFF PASS on both levels of the first
-  stepping and SIGNOFF OPEN on both of the second
+- **First stepping (A0), run 53**: `make signoff-a0` in a clean clone of
+  commit 7cc472a rebuilt both levels to GDS (byte for byte the working
+  build's) and signed them off whole
+  ([runs/rtl_change.rst](runs/rtl_change.rst), section 5). The lane gave
+  SIGNOFF OPEN with 27 checks passed, open only on its die area and its
+  record, both listed. The top gave SIGNOFF OPEN with 27 checks passed,
+  LVS and DRC among them, open on its die area, its record and its
+  levels check, which reads the lane's OPEN report. Flat timing, the
+  target checks and the shift of every chain of the final netlists
+  passed in the same run.
+- **Outlines**: the lane's floorplan keeps the requirements' 53%
+  utilization, and the changed RTL has 17% more cell area than the RTL
+  whose outline was locked, so the lane is 263.7 x 131.8 um (34,743 um2,
+  against the locked 32,500) and the top 813.7 x 406.8 um (331,029 um2,
+  against 310,000). Holding the locked outlines would need 56.8% at the
+  floorplan. The two die area goals stay open in
+  [signoff/pending](signoff/pending) until the outline is locked again
+  for the changed RTL.
+- **Second stepping (B0), run 53**: `make b0` left the lane unchanged and
+  resized 3 drivers of the top, whose worst data pin then reads 104.2 ps
+  on the B0 round's extraction, with no pin over 110 ps. Neither B0 level
+  of the changed RTL has been signed off; the unchanged B0 lane meets the
+  tool fault listed in [signoff/pending](signoff/pending).
+- **Last whole sign-off, of the earlier RTL**: one `make signoff` in a
+  clean clone of commit c5f7a5a gave SIGNOFF PASS on both levels of the
+  first stepping and SIGNOFF OPEN on both of the second
   ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). It
   describes the RTL of commit e77c08c, not the present design.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit 37d401f from a clean
-clone with an empty HOME, in 898 s with a top sign-off running beside
-it.
+figure and cause. CI passed all 17 steps at commit 7cc472a from a clean
+clone with an empty HOME, in 569 s with a sign-off running beside it.
 
 ## Targets and results
 
-The changed RTL has flow figures only, from run 52 at commit 956c850
-([runs/rtl_change.rst](runs/rtl_change.rst)) and the bench at commit
-0cd9ff9. They are given first.
+The changed RTL's figures come from run 53 at commit 7cc472a: the lane's
+and the top's whole sign-offs in `make signoff-a0` from a clean clone,
+the checks that follow them there, and `make b0` on the same layout in
+the working build ([runs/rtl_change.rst](runs/rtl_change.rst), sections
+4 and 5). They are given first.
 
-| Target | Required | Run 52 (flow and bench) | Status |
+| Target | Required | Run 53 | Status |
 |---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +46.9 ps, top +23.8 ps on the flow's extraction; top +1.8 ps on the B0 round's | not signed off |
-| Hold | met at FF, 5 ps (A0) and 10 ps (B0) uncertainty | lane +17.9 ps, top +15.3 ps; B0 round lane +12.4 ps, top +3.2 ps | not signed off |
-| Max transition | A0 160 ps data, B0 110 ps data | lane 99.2 ps; top 213.4 ps at `rebuffer45021/A`, 19 pins over 110 ps (B0 round's extraction) | open |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +45.0 ps, top +20.2 ps (sign-off); flat +27.8 ps; B0 round top +20.3 ps | met in A0 |
+| Hold | met at FF, 5 ps (A0) and 10 ps (B0) uncertainty | lane +17.4 ps, top +9.9 ps (sign-off); flat +7.8 ps; B0 round lane +12.4 ps, top +4.9 ps | met in A0; B0 not signed off |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 99.3 ps, top 104.8 ps at `rebuffer58721/A` (sign-off at SS); B0 round top 104.2 ps, no pin over 110 ps | met in A0 |
 | Throughput | 8 bytes of content a cycle a lane | 8.70 (52.2 B/cycle at six lanes, workload run); 9.97 incompressible (59.8); at eight lanes 64.3 and 59.9 B/cycle (`tests/run_lanes.sh`, specification, section 10.2) | met at six lanes in simulation |
 | Block time | max(L/4, S) + 64 cycles, raw max(L/32, S) + 64 | every shape of the `lone` run's block-time check within its bound | met in simulation |
 | Drain | D = ceil(B/32) + 1 | every timed frame of the `stall` run's drain check at its bound | met in simulation |
-| Hold buffers | under 8% of cell area, counted by master | lane 6.0%, top 7.4% (final stage's summary) | met, top close to the limit |
-| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); `make scan-final-a0` and `make scan-final-b0` passed every chain of run 52's four netlists | met |
-| Mutants | 85% of all, 70% of control | top draw 28 of 30 and 19 of 20 (sign-off function checks at 956c850); lane draw 25 of 30 (lane sign-off) | open on the lane |
-| Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 64,598 = 420,608 at placement, without taps | over the estimate |
-| Outlines | lane at most 32,500 um2, top at most 310,000 um2, 2:1 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,029 um2) | open |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF FAIL (goals, mutants, record; 26 passed) in `make signoff-a0` in the working build; no run from a clean checkout | open |
+| SLVT share | at most 28% of cells | lane 1.6%, top 10.3%, all 3.0% | met |
+| Hold buffers | under 8% of cell area, counted by master | lane 5.99%, top 7.04%, all 6.16% | met, top close to the limit |
+| Lane utilization | 53% | 53.0% at the floorplan, 55.2% placed, 59.1% routed | met |
+| Level balance | lanes' registers within 10 ps of the top's | -5.8 to +3.3 ps | met |
+| Lane channels | at most 12 um | 10.2 um | met |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS) | met |
+| Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | reported |
+| DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | met |
+| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of the four final netlists shifted | met |
+| Coverage | 90% of lines and branches | lane 98.9% and 96.1%, top 98.7% and 97.0% | met |
+| Mutants | 85% of all, 70% of control | lane 26 of 30 and 14 of 20; top 28 of 30 and 19 of 20 | met |
+| Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 60,413 = 416,423 at placement, without taps | over the estimate |
+| Outlines | lane at most 32,500 um2, top at most 310,000 um2, 2:1 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,031 um2) | open, locked for the earlier RTL |
+| Sign-off | SIGNOFF PASS at every level, both steppings | A0 lane and top SIGNOFF OPEN (27 checks passed each); B0 not run | open |
 
 The figures below come from one `make signoff` in a clean clone of commit
 c5f7a5a ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3),
@@ -155,6 +158,10 @@ typical-corner Liberty only, are estimates.
   frame with an allowance where the checksum piece crosses a beat, and a
   block drained as soon as it finishes coding can take one or two cycles
   more than D, as the specification, section 10.1, states.
+- The lane's mutant draw passes its control bar exactly (14 of 20, 70%).
+  Eight survivors act only where no port can show them
+  (`tests/mutants.rst`, section 3), and the `row_kept` mutant is caught
+  by four egress beats of the `filler` case alone.
 - At eight lanes the workload meets 64 bytes a cycle by 0.3, and the
   incompressible case gives 59.9 bytes a cycle, 7.5 a lane, without the
   second drain path, which is not built.
@@ -163,22 +170,23 @@ typical-corner Liberty only, are estimates.
 
 The RTL was frozen at commit e77c08c and changed at commit 956c850 for
 the five faults named above, each with a check in the bench that failed
-before its mend. It is frozen again at 956c850; run 52 was synthesized
+before its mend. It is frozen again at 956c850; runs 52 and 53 were synthesized
 from it. From here on an RTL change needs a reason from a report, a
 review or a failing test. The outlines at RTL freeze are part of the
 locked limits that sign-off checks.
 
 ## Layout
 
-In run 52 the lane is 263.7 x 131.8 um, over its locked outline. Its six
+In run 53 the lane is 263.7 x 131.8 um, over its locked outline. Its six
 256x128 SRAMs stand in two groups at the west and east ends with their
 pins facing the logic, the four code tables in the middle, and the stream
 ports with their registers in a band along the north edge. The top is
 813.7 x 406.8 um, with the lanes in two rows of three, the spine between
-them and the port band along the north edge. The pictures show the routed
+them and the port band along the north edge, which holds the stream
+registers with the muxes, inverters and buffers that serve only them. The pictures show the routed
 levels without the supply rails and the top's M8 and M9 mesh.
 
-![Routed lane of run 52](doc/images/zfa_lane_routed.png)
+![Routed lane of runs 52 and 53](doc/images/zfa_lane_routed.png)
 
 ## Use
 
@@ -192,8 +200,8 @@ on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 37d401f it passed all 17
-steps from a clean clone with an empty HOME in 898 s.
+floorplan and scan target checks. At commit 7cc472a it passed all 17
+steps from a clean clone with an empty HOME in 569 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
