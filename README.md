@@ -57,8 +57,8 @@ The state is as follows.
   describes the RTL of commit e77c08c, not the present design.
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit 7cc472a from a clean
-clone with an empty HOME, in 569 s with a sign-off running beside it.
+figure and cause. CI passed all 17 steps at commit a42d465 from a clean
+clone with an empty HOME, in 562 s.
 
 ## Targets and results
 
@@ -200,8 +200,8 @@ on logs of known outcome, the model tests, the bench with coverage,
 the mutants, both levels' flow through placement (the lane routed, since
 the top is placed against its routed views), each placed netlist's proof
 of equivalence to the RTL, the early sign-off of both levels and the
-floorplan and scan target checks. At commit 7cc472a it passed all 17
-steps from a clean clone with an empty HOME in 569 s.
+floorplan and scan target checks. At commit a42d465 it passed all 17
+steps from a clean clone with an empty HOME in 562 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
