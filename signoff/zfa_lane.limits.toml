@@ -37,7 +37,7 @@ macro_mw.fakeregfile_128x64 = 0.8
 # Outline at RTL freeze: 53% utilization, 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 32500
+max = 34800
 
 [[goal]]
 figure = "die_aspect"

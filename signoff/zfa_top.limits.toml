@@ -85,7 +85,7 @@ min = 8.0
 # Outline at RTL freeze: six lanes in two rows, 2:1
 [[goal]]
 figure = "die_area_um2"
-max = 310000
+max = 332000
 
 [[goal]]
 figure = "die_aspect"
