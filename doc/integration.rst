@@ -8,8 +8,8 @@ Zstandard Frame Assembler: Integration Notes
 ==============================================
 
 The assembler is delivered as the hardened top ``zfa_top``, a block of
-786.294 x 393.147 um (run 44) that holds six placements of the hardened
-lane ``zfa_lane``, 254.448 x 127.440 um (run 35). It abuts the
+813.672 x 406.836 um (run 53) that holds six placements of the hardened
+lane ``zfa_lane``, 263.682 x 131.760 um (run 53). It abuts the
 match-finder cluster along its whole north edge, and every wide port
 crosses that edge. The ports and registers are defined in the interface
 specification, and the outline is derived in the specification, section 7.
@@ -24,27 +24,29 @@ made for A0 hold for B0 unchanged.
 ============
 
 The builds of each stepping and their state are listed below. Run numbers
-refer to the layout runs' record, and the B0 figures to the record of the
-second stepping's ECO runs.
+refer to the layout runs' record, and run 53 with its B0 rounds is
+described in the record of the layout after the RTL change, sections 4
+and 5.
 
 .. table:: Builds by stepping
 
    ========= ======= ================================================ ==========================================
    Stepping  Level   Build                                            Sign-off
    ========= ======= ================================================ ==========================================
-   A0        Lane    Run 35 (the same DEF, netlist and views as run   SIGNOFF PASS
-                     22)
-   A0        Top     Run 44, with the grid of section 5, trimmed      SIGNOFF PASS, 29 checks
-                     delay chains at the lanes' clock pins, M3 and
-                     M5 closed in the channels and every other M7
-                     track over the lanes blocked
-   B0        Lane    B0 round on run 35, which changed no cell, so    SIGNOFF OPEN: 28 checks passed under the
-                     the layout is that of A0                         B0 limits; frozen and goals stop on a
-                                                                      layout equal to its start
-   B0        Top     Two B0 rounds on run 44: 1 cell resized, no      SIGNOFF OPEN on levels alone, which reads
-                     move                                             the B0 lane's report; 30 checks passed,
-                                                                      among them electrical (worst data pin
-                                                                      109.873 ps against 110 ps)
+   A0        Lane    Run 53 (the same DEF and views as run 52)        SIGNOFF OPEN, run 53: 27 checks passed,
+                                                                      open only on die area and record, which
+                                                                      read a limit and recorded figures since
+                                                                      renewed
+   A0        Top     Run 53, with the grid of section 5, the logic    SIGNOFF OPEN, run 53: 27 checks passed,
+                     that serves only the port registers placed with  open only on die area and record, as for
+                     them in the north band, trimmed delay chains at  the lane, and on levels, which reads the
+                     the lanes' clock pins, M3 and M5 closed in the   lane's report
+                     channels and every other M7 track over the
+                     lanes blocked
+   B0        Lane    B0 round on run 53, which changed no cell, so    Not signed off
+                     the layout is that of A0
+   B0        Top     Two B0 rounds on run 53: 3 cells resized, 3      Not signed off
+                     nets widened, no move
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0
@@ -67,8 +69,8 @@ of A0 holds for B0 as it stands.
 The change adds, resizes or moves at most 5% of a level's cells, fill and
 taps aside, and moves no A0 cell by more than 10 um. It changes the
 netlist, the parasitics, the GDS and the timing models, and keeps the
-function of A0. The lane's B0 netlist is proved equal to its A0 netlist
-register by register, and so is the top's.
+function of A0. ``make signoff`` proves each level's B0 netlist equal
+to its A0 netlist register by register.
 
 1.2 What stays in place
 -----------------------
@@ -125,6 +127,12 @@ order along the north edge is given below.
                               ``out_tlast``, ``out_tvalid``, ``out_tready``, ``patch_*``
    Slices 32 to 63            As slices 0 to 31
    ========================== =====================================================================
+
+The lanes stand in two rows of three, with their lower left corners at
+x = 1.104, 274.992 and 548.880 um, the south row at y = 1.080 um and the
+north row, mirrored top to bottom, at y = 253.530 um (run 53). The spine
+lies between the rows, from y = 132.840 to 253.530 um, and the port band
+above the north row, from y = 385.290 um to the edge.
 
 The west and east groups lie level with the spine, at pitches of 1.344
 and 0.48 um. The south edge has no pins, because the south row of lanes
@@ -216,19 +224,19 @@ for hold, with the stepping's own hold uncertainty.
    ========= ======= ================ ================ ======================== ======================================
    Stepping  Level   Setup (SS)       Hold (FF)        Worst data transition    Source
    ========= ======= ================ ================ ======================== ======================================
-   A0        Lane    +24.3 ps         +16.7 ps         98.1 ps                  Sign-off, run 35
-   A0        Top     +16.2 ps         +13.4 ps         113.9 ps                 Sign-off, run 44
-   B0        Lane    +24.3 ps         +11.7 ps         98.1 ps                  Sign-off of the B0 lane
-   B0        Top     +16.4 ps         +8.4 ps          109.9 ps                 B0 round on run 44, OpenRCX
+   A0        Lane    +45.0 ps         +17.4 ps         99.3 ps                  Sign-off, run 53
+   A0        Top     +20.2 ps         +9.9 ps          104.8 ps                 Sign-off, run 53
+   B0        Lane    +44.8 ps         +12.4 ps         99.2 ps                  B0 round on run 53, OpenRCX
+   B0        Top     +20.3 ps         +4.9 ps          104.2 ps                 B0 round on run 53, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
 
-The A0 top of run 44 leaves 2 data pins over the B0 limit of 110 ps on
-OpenRCX's extraction (worst 113.9 ps), and B0 leaves none (worst
-109.9 ps, 0.1 ps under the limit). These are loads of nets from the port
-band to the spine that cross the north row of lanes, where no repeater can
-stand. Every other M7 track over the lanes is left empty, so that two such
-runs stand at least two pitches apart. The B0 top's whole sign-off read
-the same worst pin, ``rebuffer50799/A``, at 109.873 ps against 110 ps.
+On OpenRCX's extraction the A0 top of run 53 has no data pin over the B0
+limit of 110 ps (worst 104.8 ps at ``rebuffer58721/A``, as at sign-off),
+and neither has B0 (worst 104.2 ps at ``rebuffer11215/A``). The worst
+loads are those of nets from the port band to the spine that cross the
+north row of lanes, where no repeater can stand. Every other M7 track
+over the lanes is left empty, so that two such runs stand at least two
+pitches apart.
 
 4. Clock arrival at the lanes
 =============================
@@ -239,24 +247,24 @@ registers are clocked near the top's registers on the mean. On the routed
 layout each chain buffer takes the RVT, LVT or SLVT cell of the same
 footprint that brings its lane nearest, and a lane still early takes one
 more buffer. A lane's mean is its pin's arrival plus the middle of its
-timing model's insertion delay. The arrivals of run 44 against the top
-registers' mean (680.2 ps at SS and 421.7 ps at FF) are listed below.
+timing model's insertion delay. The arrivals of run 53 against the top
+registers' mean (750.5 ps at SS and 458.8 ps at FF) are listed below.
 
-.. table:: Lane registers' mean clock arrival against the top's, run 44
+.. table:: Lane registers' mean clock arrival against the top's, run 53
 
    ============== ============= ============= ==============================
    Lane           Slow corner   Fast corner   Place
    ============== ============= ============= ==============================
-   ``g_lane[0]``  +1.9 ps       +2.5 ps       North row, west
-   ``g_lane[1]``  -4.9 ps       +4.3 ps       North row, middle
-   ``g_lane[2]``  -0.5 ps       +1.7 ps       North row, east
-   ``g_lane[3]``  -0.1 ps       -0.1 ps       South row, west
-   ``g_lane[4]``  -5.5 ps       +3.8 ps       South row, middle
-   ``g_lane[5]``  -2.0 ps       +3.8 ps       South row, east
+   ``g_lane[0]``  -5.1 ps       +3.3 ps       North row, west
+   ``g_lane[1]``  +0.4 ps       +2.1 ps       North row, middle
+   ``g_lane[2]``  -3.6 ps       +1.6 ps       North row, east
+   ``g_lane[3]``  -5.8 ps       +2.7 ps       South row, west
+   ``g_lane[4]``  +0.4 ps       +2.2 ps       South row, middle
+   ``g_lane[5]``  -2.7 ps       +3.3 ps       South row, east
    ============== ============= ============= ==============================
 
-The lanes' clock pins see the clock at 368 to 377 ps at SS and 236 to
-239 ps at FF (early edge), and the target of 10 ps is met at both
+The lanes' clock pins see the clock at 431 to 437 ps at SS and 269 to
+270 ps at FF (early edge), and the target of 10 ps is met at both
 corners. B0 keeps the trees and the chains at the lanes' pins.
 
 5. Power and bumps
@@ -284,22 +292,22 @@ The IR figures assume 16 um supply bumps on a checkerboard. Bump sites
 stand 20 um apart along a row and alternate between the supplies, and
 each row is shifted by one site against the last, so each supply's bumps
 lie 40 um apart both ways. A bump lands on every M9 strap of its supply
-that lies wholly under it, two or three straps. The die holds 176
-``VDD`` and 175 ``VSS`` bumps, and the top's sign-off feeds the grid at
-three points on each of those straps. The feed points are listed in
-``signoff/zfa_top.bumps.toml``, written from the top's DEF by
-``flow/bumps.py``, and the chip's bump map must match them. The drop in
-the package and the bumps is the chip's.
+that lies wholly under it, two or three straps. The die holds 200
+``VDD`` and 200 ``VSS`` bumps, and the top's sign-off feeds the grid at
+three points on each of those straps, 1,410 points on ``VDD`` and 1,395
+on ``VSS``. The feed points are listed in ``signoff/zfa_top.bumps.toml``,
+written from the top's DEF by ``flow/bumps.py``, and the chip's bump map
+must match them. The drop in the package and the bumps is the chip's.
 
 5.2 Power and IR drop
 ---------------------
 
 Power and IR drop are taken at TT (0.70 V, 25 C) on the sustained
-workload. A lane takes 68.24 mW, or 97.5 mA from each rail, and the top
-446.6 mW with its six lanes, 37.1 mW of it in its own cells (sign-off,
-run 30). The memories count at 2.0 mW for each 256x128 and 0.8 mW for
-each 128x64 macro. Each supply's bumps then carry 3.6 mA on average and
-4.8 mA over a lane.
+workload. A lane takes 70.0 mW, or 100.0 mA from each rail, and the top
+457.7 mW with its six lanes, 37.8 mW of it in its own cells (sign-off,
+run 53). The memories count at 2.0 mW for each 256x128 and 0.8 mW for
+each 128x64 macro. Each supply's bumps then carry 3.3 mA on average and
+4.6 mA over a lane.
 
 Static IR drop is held to 3% of the supply on each rail, 21 mV, shared as
 1.0% for the lane and 2.0% for the top, since their drops add. The
@@ -310,19 +318,14 @@ figures are listed below.
    ========= ======= ============================================= ====== ==================================
    Stepping  Level   Drop                                          Limit  Source
    ========= ======= ============================================= ====== ==================================
-   A0        Lane    0.75% on the worse rail                       1.0%   Sign-off, run 35
-   A0        Top     10.3 mV (1.47%) on VDD and 10.4 mV (1.49%)    2.0%   Estimate at the floorplan
-                     on VSS at the lanes' supply pins
-   A0        Top     1.47% (VDD) and 1.50% (VSS)                   2.0%   Sign-off, run 44
-   B0        Lane    0.71% (VDD), 0.75% (VSS)                      1.0%   Sign-off of the B0 lane
+   A0        Lane    0.57% (4.0 mV) on each rail                   1.0%   Sign-off, run 53
+   A0        Top     1.49% (10.4 mV) on VDD and 1.38% (9.7 mV) on  2.0%   Sign-off, run 53
+                     VSS
+   B0        Lane    The layout of A0, unchanged                   1.0%
    B0        Top     The grid of A0, unchanged                     2.0%
    ========= ======= ============================================= ====== ==================================
 
-The estimate was made with the static drop solver on the top's floorplan
-with the grid of section 5.1, each lane at 68.24 mW, fed at the bump
-points (``make ir-estimate``). The top of run 30, with 1.6 um M8 and M9
-straps at 20 um and no M7 straps, read 6.61% (VDD) and 6.37% (VSS) at
-sign-off, which the present grid replaces.
+The grid and its drop budget are derived in the specification, section 8.
 
 6. Rules for the cluster
 ========================
@@ -391,7 +394,7 @@ core reset gets no report.
 
 The block has full scan, with 16 x LANES + 16 chains (112 at six lanes)
 on ``scan_in`` and ``scan_out`` and one shift enable, ``scan_en``. Chains
-hold at most 1,000 flip-flops (831 in a lane and 947 in the top, run 52)
+hold at most 1,000 flip-flops (831 in a lane and 947 in the top, run 53)
 and shift at 100 MHz. Chain 111 is the ``apb_pclk`` domain's and
 shifts on ``apb_pclk``, and every other chain shifts on ``clk``. B0 keeps
 the chains. The memories are not covered by scan, and the block has no
@@ -458,5 +461,4 @@ level's database.
    ======================= ============================================================================
 
 The B0 top's timing models are written with its own views constraints,
-``constraints/zfa_top_b0.views.sdc``, which are not yet written, so the
-B0 hand-off is not yet built.
+``constraints/zfa_top_b0.views.sdc``.

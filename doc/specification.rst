@@ -747,59 +747,56 @@ gave the counts below against the plan's estimates.
 By these counts eight lanes would place about 366,000 cells, seven
 326,000 and six 285,000. Six is the nearest to 190,000, so ``LANES`` is 6
 and the design has 60 SRAMs. The top's wide registers were then put behind
-clock gates. The later synthesis and the placement of both levels give the
-counts below.
+clock gates. The synthesis and placement of run 53 give the counts below,
+in which the memories and the lane instances are not counted.
 
-.. table:: Cell counts at six lanes
+.. table:: Cell counts at six lanes, run 53
 
    ============================= ============= ================ ============ ========
    Level                         Synthesized   Registers        Placed       Taps
    ============================= ============= ================ ============ ========
-   Lane                          40,835        11,939           48,889       2,877
-   Top's own logic               29,335        12,200           60,278       8,462
-   Six lanes and the top         274,345                        353,612      25,724
+   Lane                          49,667        13,283           59,335       2,989
+   Top's own logic               33,438        14,264           60,413       9,028
+   Six lanes and the top         331,440       93,962           416,423      26,962
    ============================= ============= ================ ============ ========
 
-The planned size is now the first synthesis at six lanes in the table
-above, 40,835 cells for a lane and 29,335 for the top's own logic, or
-274,345 for six lanes and the top. It is a corrected estimate of size and
-not a sign-off item. Each level's sign-off cell figure in section 11 stays
-at twice the plan's estimate and bounds only the synthesized count. The
-design is neither padded nor cut to meet any of these figures. After the
-RTL change of commit 956c850, run 52 synthesized a lane to 49,677 cells
-with 13,283 registers and placed 59,335 cells and 2,989 taps, and the
-top's own logic to 33,444 cells with 14,254 registers, placed as 64,598
-cells and 9,028 taps.
+The planned size is the first synthesis at six lanes, 40,835 cells for a
+lane and 29,335 for the top's own logic, or 274,345 for six lanes and the
+top. It is a corrected estimate of size and not a sign-off item. Each
+level's sign-off cell figure in section 11 stays at twice the plan's
+estimate and bounds only the synthesized count. The design is neither
+padded nor cut to meet any of these figures.
 
 7.2 Lane outline
 ----------------
 
 The floorplan script sizes the lane from its synthesized netlist. It adds
 the area that the scan swap gives every flip-flop and an estimate of the
-taps, which stand every 25 um in a row and at both ends of every row
-segment. Its figures are listed below.
+taps, one for every 50 um of a row (twice the 25 um tap distance) and one
+at each end. Its figures for run 53 are listed below.
 
-.. table:: Lane area at the floorplan
+.. table:: Lane area at the floorplan, run 53
 
    ======================= ======================================== =============
    Item                    Arithmetic                               Area (um2)
    ======================= ======================================== =============
-   Cells                   40,835 cells of the synthesized netlist  6,446.7
-   Scan swap               Flip-flops to their scan twins           870.4
+   Cells                   49,667 cells of the synthesized netlist  7,569.9
+   Scan swap               Flip-flops to their scan twins           968.3
    256x128 memories        6 x 16.72 x 84.00                        8,426.9
    128x64 memories         4 x 8.36 x 33.60                         1,123.6
-   Taps                    Estimate                                 95.5
-   Total                                                            16,963.1
+   Taps                    484 rows x 7 taps x 0.108 x 0.27         98.8
+   Total                                                            18,187.5
    ======================= ======================================== =============
 
 Utilization counts cells, taps and memories over the core area, so the core
-at 53% is 16,963.1 / 0.53 = 32,006 um2. The die is 2:1 with a margin of
+at 53% is 18,187.5 / 0.53 = 34,316 um2. The die is 2:1 with a margin of
 0.54 um on every side, so a core of height H is 2H + 1.08 um wide, and
-2H x H + 1.08 H = 32,006 gives H = 126.23 um. Rounded to 468 rows of
-0.27 um, the core is 126.36 um high and 32,006 / 126.36 = 253.314 um
-(4,691 sites of 0.054 um) wide, which gives 53.0%. The die is then
-254.394 x 127.440 um. At placement the cells, taps and memories fill
-17,634 um2, or 55.1% of the core.
+2H x H + 1.08 H = 34,316 gives H = 130.72 um. Rounded to 484 rows of
+0.27 um, the core is 130.68 um high, and 34,316 / 130.68 = 262.60 um
+rounds to 4,863 sites of 0.054 um, so the core is 262.602 um wide, which
+gives 53.0%. The die is then 263.682 x 131.760 um (34,743 um2). At
+placement the cells, taps and memories fill 18,952 um2, or 55.2% of the
+core.
 
 7.3 Lane placement
 ------------------
@@ -809,10 +806,10 @@ memories stand along its south edge. The memory pins are all on one edge
 of each macro, on M4, so every macro is turned to face its pins toward the
 middle of the lane. Bytes 0 to 15 of every memory are at the west end and
 bytes 16 to 31 at the east end, so each half of a 256-bit row has the same
-path to the coders. The placement across the core, from west to east, is
-given below in core coordinates.
+path to the coders. The placement of run 53 across the core, from west to
+east, is given below in core coordinates.
 
-.. table:: Lane placement across the core
+.. table:: Lane placement across the core, run 53
 
    ========================================= ========== ================== ===================
    Object                                    Width (um) x (um)             Orientation
@@ -822,15 +819,15 @@ given below in core coordinates.
    Bank 1, macro 0 (``u_bank1_mem0``)        16.72      21.72 to 38.44     MY, pins east
    Channel                                   5.00       38.44 to 43.44
    Output memory, macro 0 (``u_out_mem0``)   16.72      43.44 to 60.16     MY, pins east
-   Coder region, west                        58.14      60.16 to 118.30
-   ``u_table0``, ``u_table1``                8.36       118.30 to 126.66   R0, pins west
-   ``u_table2``, ``u_table3``                8.36       126.66 to 135.02   MY, pins east
-   Coder region, east                        58.14      135.02 to 193.15
-   Output memory, macro 1 (``u_out_mem1``)   16.72      193.15 to 209.87   R0, pins west
-   Channel                                   5.00       209.87 to 214.87
-   Bank 1, macro 1 (``u_bank1_mem1``)        16.72      214.87 to 231.59   R0, pins west
-   Channel                                   5.00       231.59 to 236.59
-   Bank 0, macro 1 (``u_bank0_mem1``)        16.72      236.59 to 253.31   R0, pins west
+   Coder region, west                        62.78      60.16 to 122.94
+   ``u_table0``, ``u_table1``                8.36       122.94 to 131.30   R0, pins west
+   ``u_table2``, ``u_table3``                8.36       131.30 to 139.66   MY, pins east
+   Coder region, east                        62.78      139.66 to 202.44
+   Output memory, macro 1 (``u_out_mem1``)   16.72      202.44 to 219.16   R0, pins west
+   Channel                                   5.00       219.16 to 224.16
+   Bank 1, macro 1 (``u_bank1_mem1``)        16.72      224.16 to 240.88   R0, pins west
+   Channel                                   5.00       240.88 to 245.88
+   Bank 0, macro 1 (``u_bank0_mem1``)        16.72      245.88 to 262.60   R0, pins west
    ========================================= ========== ================== ===================
 
 The 256x128 macros stand from the core's south edge to y = 84.04. The table
@@ -845,12 +842,12 @@ macros cross the inner ones on M5 and M6, which the macros leave free
 because their obstructions reach M4 only. Each macro keeps a halo of
 2.5 um.
 
-Above the memories and their halo, 39.8 um of full rows span the lane.
+Above the memories and their halo, 163 full rows (44.0 um) span the lane.
 The port registers and the four-beat input buffer gather there beside the
-pins, about 2,400 flip-flops or 860 um2, a sixth of the northern 20 um of
-those rows. At placement the cells and taps, 8,084 um2, fill about two
-fifths of the free rows, which leaves room for the wide buses between the
-banks, the coders and the pins.
+pins. At the placement of run 53 they are about 2,400 flip-flops or
+865 um2, a sixth of the northern 20 um of those rows, and the cells and
+taps, 9,402 um2, fill 43% of the rows (21,928 um2), which leaves room for
+the wide buses between the banks, the coders and the pins.
 
 7.4 Top outline
 ---------------
@@ -860,46 +857,54 @@ margin of 1.08 um and channels of at least 10 um set the width, and the
 2:1 rule sets the height. The lanes stand on the M5 tracks of their pins,
 so the lane pitch is rounded up to a multiple of 0.432 um, the least
 common multiple of the 0.048 um track and the 0.054 um site, and one track
-is added to the core's width for the snap.
+is added to the core's width for the snap. The outline of run 53 follows
+from its lane of 263.682 x 131.760 um as listed below.
 
-.. table:: Top outline
+.. table:: Top outline, run 53
 
    ======================= ============================================ ============
    Dimension               Arithmetic                                   Size (um)
    ======================= ============================================ ============
-   Lane pitch              254.394 + 10.00, up to 613 x 0.432           264.816
-   Channel                 264.816 - 254.394                            10.42
-   Core width              2 x 264.816 + 254.394 + 0.048, to a site     784.080
-   Die width               784.080 + 2 x 1.08                           786.240
-   Die height              786.240 / 2                                  393.120
+   Lane pitch              263.682 + 10.00, up to 634 x 0.432           273.888
+   Channel                 273.888 - 263.682                            10.21
+   Core width              2 x 273.888 + 263.682 + 0.048, to a site     811.512
+   Die width               811.512 + 2 x 1.08                           813.672
+   Die height              813.672 / 2                                  406.836
    North port band                                                      20.00
-   Spine                   393.12 - 2 x 1.08 - 20.00 - 2 x 127.44       116.08
+   Spine                   406.836 - 2 x 1.08 - 20.00 - 2 x 131.76      121.156
    ======================= ============================================ ============
 
-The north row is set down onto the row grid, so as placed the core holds
-from south to north the south row of lanes (y = 1.08 to 128.52), the spine
-(to 244.35, 115.83 um), the north row (to 371.79) and the north port band
-(to 392.04, 20.25 um). Lane i of the north row, and lane 3 + i of the
-south row, starts at x = 1.104 + 264.816 i. The south row stands in R0 and
-the north row is mirrored about the x axis (MX), so the port edge of every
-lane faces the spine. The lanes take 63% of the die.
+The die is 331,031 um2. The north row is set down onto the row grid, so as
+placed the core holds from south to north the south row of lanes
+(y = 1.08 to 132.84), the spine (to 253.53, 120.69 um), the north row (to
+385.29) and the north port band (to 405.76, 20.47 um). Lane i of the north
+row, and lane 3 + i of the south row, starts at x = 1.104 + 273.888 i. The
+south row stands in R0 and the north row is mirrored about the x axis
+(MX), so the port edge of every lane faces the spine. The lanes take 63%
+of the die.
 
-The channels are 10.42 um wide, within the 12 um limit. With a halo of
+The channels are 10.21 um wide, within the 12 um limit. With a halo of
 2.00 um on each side they are narrower than a row with taps needs, so they
 hold no cells and carry wires only. The north port band holds the ingress
-skid buffer, the egress register slice and the patch outputs, each register
-beside its pins. These are about 2,300 flip-flops or 840 um2, about 5% of
-the band.
+skid buffer, the egress register slice with its skid buffer, and the
+patch outputs, each register beside its pins. Global placement also holds in the
+band every cell whose outputs reach only band cells and pins, within four
+levels of logic, each at the mean place of what it drives
+(``flow/global_place.tcl``). Placed in the spine, such cells made a stream
+bit cross the north row of lanes up to four times (run 52). At the
+placement of run 53 the band holds 2,289 flip-flops (835 um2, 5% of the
+band) among 10,423 cells (1,671 um2, 10%), and 1,597 nets join it to the
+spine.
 
 7.5 Spine
 ---------
 
 The spine's height is set by the outline rather than by its logic, whose
-60,278 placed cells take 9,622 um2 of the spine's and the band's
-107,000 um2. Its horizontal wiring is the real demand. The wires that
-cross the middle of the spine, with the drain selector and the aligner at
-its centre, are counted below. The middle column's lanes count half on
-each side.
+60,413 placed cells take 9,755 um2 of the spine's and the band's
+114,550 um2 in run 53. Its horizontal wiring is the real demand. The
+wires that cross the middle of the spine, with the drain selector and the
+aligner at its centre, are counted below. The middle column's lanes count
+half on each side.
 
 .. table:: Horizontal wires at the centre of the spine
 
@@ -913,27 +918,28 @@ each side.
    ============================================ ========================== ========
 
 The M4 and M6 tracks (pitches 0.048 and 0.064 um) give 36.5 horizontal
-wires for every micrometre of height. These buses take 1,656 of the 4,223
-tracks across the placed spine, or 39%, within the half that the plan
-allowed them. The routed top has no global routing overflow and no router
-violation. The layout script stops if the spine falls below 60 um.
+wires for every micrometre of height. These buses take 1,656 of the 4,400
+tracks across the placed spine of run 53, or 38%, within the half that the
+plan allowed them. The routed top of run 53 has no global routing overflow
+and no router violation. The layout script stops if the spine falls below
+60 um.
 
 The ingress and egress buses and the patch channel, 1,184 nets, cross the
 north row of lanes between the port band and the spine. The lanes route
-only on M1 to M6, so these nets cross on M7, which has 11,924 tracks over
+only on M1 to M6, so these nets cross on M7, which has 12,360 tracks over
 the three lanes, and take about a tenth of them. No repeater can stand
-over a lane or in a channel, so each of these nets runs about 140 um from
+over a lane or in a channel, so each of these nets runs about 145 um from
 a register in the port band to a register at the north edge of the spine.
 With the platform's M7 values (12.5 ohm and 0.147 fF a micrometre) such a
-wire has about 1.8 kohm and 21 fF. At placement about 3,900 pins of the
-top were over the 160 ps transition limit (worst 418 ps), mostly on these
-nets. Routed, the worst of them read 139.1 ps at SS on the sign-off's
-extraction, and 17 read over the second stepping's 110 ps (run 36). The
-global router gets no capacity on M3 and M5 in the channels between the
-lanes, so that such a net takes M7 there too, since 131 um of M3 read
-167.6 ps (run 35). That closure reaches 2 um into the lanes on either
-side, whose own obstructions close those layers anyway, since the global
-routing cells that straddle a lane's edge had kept their M5 tracks.
+wire has about 1.8 kohm and 21 fF. At the placement of run 53 one pin of
+the top is over the 160 ps transition limit (165.5 ps). Routed, the worst
+of these nets read 139.1 ps at SS on the sign-off's extraction, and 17
+read over the second stepping's 110 ps (run 36). The global router gets
+no capacity on M3 and M5 in the channels between the lanes, so that such
+a net takes M7 there too, since 131 um of M3 read 167.6 ps (run 35). That
+closure reaches 2 um into the lanes on either side, whose own
+obstructions close those layers anyway, since the global routing cells
+that straddle a lane's edge had kept their M5 tracks.
 
 Most of such a net's load is coupling to the next M7 run. On the
 extraction of run 39 the worst crossing nets carried 27 to 35 fF, of which
@@ -946,10 +952,10 @@ supply strap, the deck's spacing to a wide wire, stay open, and so do the
 tracks of each clock net's global route and one on either side, since the
 clock nets' rule asks twice the spacing. Blocked ahead of global routing
 (run 41), the tracks sent the router's congestion passes round the lanes.
-In run 44 the worst of these nets read 113.9 ps, and 2 read over 110 ps
-(section 12.5), both on nets that the detailed router took off their M7
-guides onto M5 in a channel. The global router still counts the blocked
-tracks as free.
+In run 53 the worst data pin of the top, on one of these nets, reads
+104.8 ps at SS on the sign-off's extraction, and no pin reads over 110 ps
+(section 12.5). The global router still counts the blocked tracks as
+free.
 
 7.6 Pins
 --------
@@ -1007,19 +1013,20 @@ at the slow corner), the wire from the spine to the lane's pin and the skew
 between the top's registers and the lane's. The broadcast's copy for a
 lane stands at that lane's port edge, so its wire to the pins is short.
 The drain's row register takes the three lanes of its row, whose pins for
-one bit lie a lane pitch (265 um) apart. Repeated wire took about 0.9 ps/um
-at placement, which makes about 240 ps. With 60 ps for the skew between
-the levels the top needs about 370 ps, and 600 ps leaves room for where
+one bit lie a lane pitch (274 um) apart. Repeated wire took about 0.9 ps/um
+at placement, which makes about 250 ps. With 60 ps for the skew between
+the levels the top needs about 380 ps, and 600 ps leaves room for where
 the register can stand and for the router's detours.
 
 The lane's 370 ps cover its port buffer, the short wire to its port
 register in the north band and that register's setup, or the register's
-clock-to-output on the way out. At the lane's placement the worst of these
-took 307 ps from ``rst_n``, 268 ps from ``out_tready``, 196 ps from
-``in_tvalid`` and 74 ps from ``in_tdata``, and 224 ps from the clock to
-the worst output (``stat_*``). The lane's budgets are listed below. They
-count from the mean clock arrival at the lane's port registers, with a
-``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every port as at the top.
+clock-to-output on the way out. At the lane's placement in run 53 the
+worst of these took 328 ps from ``rst_n``, 262 ps from ``out_tready``,
+242 ps from ``in_tvalid`` and 73 ps from ``in_tdata``, and 246 ps from the
+clock to the worst output (``stat_valid``). The lane's budgets are listed
+below. They count from the mean clock arrival at the lane's port
+registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every
+port as at the top.
 
 .. table:: Lane port budgets
 
@@ -1036,8 +1043,8 @@ top's placement it reached the farthest lane pin of its row in 824 ps
 against its 600 ps share, and at the first global route of the top it
 missed setup by 65 ps. It now keeps a copy of the beat for each lane at
 the lane's port edge, which costs 2,064 registers. In flat timing of the
-routed levels the worst path across a lane port has 17.8 ps of setup
-slack at the slow corner.
+routed levels of run 53 the worst path across a lane port has 42.5 ps of
+setup slack at the slow corner.
 
 7.8 Clock tree
 --------------
@@ -1048,11 +1055,11 @@ clock wires estimated on M5. A ``BUFx4`` stands at each level's ``clk``
 pin, so that the port drives one small input. The top's ``clk`` pin lies
 in the middle of the west edge, level with the spine. The top keeps the
 six lanes on its tree. The tree builder balances each lane's clock pin by
-the latest register in the lane's view (``max_clock_tree_path``, 338 ps
-at the slow corner), but the lane's earliest register sees the clock at
-225 ps, and the lanes' registers then saw the clock 43.7 ps (SS) and
-22.2 ps (FF) before the top's on the mean (run 30), which cost flat
-timing 10.3 ps of input hold. After the tree, each lane's clock pin
+the latest register in the lane's view (``max_clock_tree_path``, 339 ps
+at the slow corner in run 53), but the lane's earliest register sees the
+clock at 232 ps. Balanced so, the lanes' registers saw the clock 43.7 ps
+(SS) and 22.2 ps (FF) before the top's on the mean (run 30), which cost
+flat timing 10.3 ps of input hold. After the tree, each lane's clock pin
 therefore takes clock buffers, one at a time, until the middle of its
 view's earliest and latest insertion meets the top registers' mean
 arrival as closely as one buffer allows at both corners
@@ -1075,28 +1082,26 @@ Each chain takes the combination of thresholds that brings its lane
 nearest the top's registers at both corners on the flow's extraction. A
 lane still early by more than 5 ps takes one more buffer at its pin, and
 the combination is chosen again. The post-route repair then repairs setup
-and hold on the trimmed clocks. The arrivals of run 44 are listed below.
+and hold on the trimmed clocks. The arrivals of run 53 are listed below.
 
-.. table:: Lane registers' mean clock arrival against the top's, run 44
+.. table:: Lane registers' mean clock arrival against the top's, run 53
 
    ============== ============= ============= ============================= ==================
    Lane           Slow corner   Fast corner   Chain, pin first              Place
    ============== ============= ============= ============================= ==================
-   ``g_lane[0]``  +1.9 ps       +2.5 ps       SLVT, SLVT                    North row, west
-   ``g_lane[1]``  -4.9 ps       +4.3 ps       SLVT, SLVT                    North row, middle
-   ``g_lane[2]``  -0.5 ps       +1.7 ps       LVT, RVT                      North row, east
-   ``g_lane[3]``  -0.1 ps       -0.1 ps       SLVT, LVT                     South row, west
-   ``g_lane[4]``  -5.5 ps       +3.8 ps       SLVT, SLVT                    South row, middle
-   ``g_lane[5]``  -2.0 ps       +3.8 ps       LVT, LVT                      South row, east
+   ``g_lane[0]``  -5.1 ps       +3.3 ps       RVT, RVT                      North row, west
+   ``g_lane[1]``  +0.4 ps       +2.1 ps       RVT, RVT                      North row, middle
+   ``g_lane[2]``  -3.6 ps       +1.6 ps       LVT, RVT                      North row, east
+   ``g_lane[3]``  -5.8 ps       +2.7 ps       RVT, RVT                      South row, west
+   ``g_lane[4]``  +0.4 ps       +2.2 ps       RVT, RVT                      South row, middle
+   ``g_lane[5]``  -2.7 ps       +3.3 ps       LVT, LVT                      South row, east
    ============== ============= ============= ============================= ==================
 
 A lane's mean is its pin's arrival plus the middle of its view's insertion
-delay. The top registers' mean is 680.2 ps at SS and 421.7 ps at FF, and
-the lanes' pins see the clock at 368 to 377 ps (SS) and 236 to 239 ps
+delay. The top registers' mean is 750.5 ps at SS and 458.8 ps at FF, and
+the lanes' pins see the clock at 431 to 437 ps (SS) and 269 to 270 ps
 (FF), early edge. Flat timing passes in both modes at both corners
-without an allowance (setup +11.6 ps, hold +6.1 ps in functional mode).
-Run 39, with the same tree and chains, read -5.0 to +2.0 ps at SS and
-+0.3 to +4.7 ps at FF.
+without an allowance (setup +27.8 ps, hold +7.8 ps in functional mode).
 
 The port band's registers are fed across the north row of lanes. Before
 the band's placement region was removed, the tree builder could not place
@@ -1110,8 +1115,8 @@ nearest leaf of the ungated tree through a ``BUFx12f`` beside its pin,
 with a second one halfway where the leaf is over 50 um away. The plan
 had counted 50 ps of hold at each of the 1,404 memory inputs, which could
 have taken seven tenths of the lane's budget for hold cells. The routed
-lane of run 22 has hold cells on 4.7% of its cell area, all kinds of
-paths included.
+lane of run 53 has hold cells on 5.99% of its cell area, counted by master
+and with all kinds of paths included.
 
 8. Power grid
 =============
@@ -1142,9 +1147,9 @@ The supply bumps are 16 um pads. Their sites stand 20 um apart along a row
 and alternate between the supplies, and each row is shifted by one site
 against the last, so that each supply's bumps lie 40 um apart both ways.
 A bump lands on every M9 strap of its supply that lies wholly under it,
-which is two or three straps. The die has 176 ``VDD`` and 175 ``VSS``
-bumps, and the top's sign-off feeds the grid at three points on each of
-those straps (``flow/bumps.py``).
+which is two or three straps. The die of run 53 has 200 ``VDD`` and 200
+``VSS`` bumps, and the top's sign-off feeds the grid at three points on
+each of those straps (``flow/bumps.py``).
 
 The deck sets the widths and spacings. M7 may be at most 0.64 um wide and
 not an even multiple of 32 nm. Its straps are 0.288 um (9 x 32 nm), as wide
@@ -1179,12 +1184,12 @@ below at the typical supply of 0.70 V.
 
 The memories count at 2.0 mW for each ``fakeram_256x128`` and 0.8 mW for
 each ``fakeregfile_128x64``. On the sustained workload at the typical
-corner a lane takes 68.24 mW, or 97.5 mA from each rail, and the top's
-own cells 37.1 mW, 446.6 mW in all (sign-off of run 30). Each supply's
-bumps therefore carry 3.6 mA on average and 4.8 mA over a lane.
+corner a lane takes 70.0 mW, or 100.0 mA from each rail, and the top's
+own cells 37.8 mW, 457.7 mW in all (sign-off of run 53). Each supply's
+bumps therefore carry 3.3 mA on average and 4.6 mA over a lane.
 
 The top's sign-off takes each lane's current at its supply pins along the
-lane's middle, about 4 mA at each of the 24 M6 straps of a supply, since
+lane's middle, about 4 mA at each of the 25 M6 straps of a supply, since
 it sees the lane as one cell. That is the grid's binding case. From such
 a point the current runs along the lane's M6 strap (0.288 um wide, 1.32
 ohm/um) to the nearest M7 strap of its supply on either side, down 28 V6
@@ -1195,9 +1200,9 @@ and M9 strap of 2.0 um at a 6.0 um pitch gives 0.401 x 6.0 / 2.0 = 1.2 ohm
 a square to each supply on each layer, against 5.0 ohm a square for the
 1.6 um straps at 20 um of run 30.
 
-The grid was sized with the static drop solver on the top's floorplan
-(``flow/ir_estimate.tcl``), each lane at 68.24 mW, fed at the bump points.
-The results are listed below.
+The grid was sized with the static drop solver on the top's floorplan of
+runs 30 to 34 (``flow/ir_estimate.tcl``), each lane at 68.24 mW (sign-off
+of run 30), fed at the bump points. The results are listed below.
 
 .. table:: Worst drop at the lanes' supply pins, estimate at the floorplan
 
@@ -1208,19 +1213,30 @@ The results are listed below.
    5.4 um, 1.6 um at 10 um                         14.0 mV    19.1 mV
    5.4 um, 2.0 um at 6.0 um                        9.0 mV     12.6 mV
    2.7 um (0.544 um), 2.0 um at 6.0 um (run 33)    8.3 mV     8.3 mV
-   2.7 um (0.288 um), 2.0 um at 6.0 um (chosen)    10.3 mV    10.4 mV
+   2.7 um (0.288 um), 2.0 um at 6.0 um (run 34)    10.3 mV    10.4 mV
    =============================================== ========== ==========
 
 The first row is the sign-off's reading of run 30. At a 5.4 um M7 pitch the
 drop depends on where the lane's middle falls between two M7 straps of a
 supply, by up to 7 mV between the supplies and the lanes; at 2.7 um the six
-lanes read 5.9 to 8.3 mV with 0.544 um straps. The chosen grid leaves
-3.6 mV of the top's share for its own cells and the routed layout.
+lanes read 5.9 to 8.3 mV with 0.544 um straps. The last row is the grid
+of section 8.1, which left 3.6 mV of the top's share for its own cells and
+the routed layout. The sign-off of run 53 reads the drops listed below.
+
+.. table:: Static drop at sign-off, run 53
+
+   ======= ========= ==================== ====================
+   Level   Share     VDD                  VSS
+   ======= ========= ==================== ====================
+   Lane    7.0 mV    3.98 mV (0.57%)      3.98 mV (0.57%)
+   Top     14.0 mV   10.41 mV (1.49%)     9.66 mV (1.38%)
+   Total   21.0 mV   14.39 mV (2.06%)     13.64 mV (1.95%)
+   ======= ========= ==================== ====================
 
 The M7 straps take 11 of the 42 M7 tracks in every 2.7 um. Over the north
-row of lanes, 763 um wide, that leaves about 8,700 tracks for the 1,184
-nets that cross it (section 7.6), and M7 carried 5% of the top's routing
-demand in run 30.
+row of lanes, 791 um wide, that leaves about 9,100 tracks for the 1,184
+nets that cross it (section 7.6), and M7 carries 13% of the top's demand
+at the global route of run 53.
 
 9. Test
 =======
@@ -1232,9 +1248,9 @@ location after the first global placement and hold at most 1,000
 flip-flops each. Each level has sixteen chains, because the first
 synthesis gave about twice the flip-flops of the plan's estimate and eight
 chains a level would have held up to 1,734. The chains at placement in
-run 52 are listed below.
+run 53 are listed below.
 
-.. table:: Scan chains
+.. table:: Scan chains, run 53
 
    ======= ======== ============ ================================ =============================
    Level   Chains   Domain       ``scan_in`` bits at the top      Flip-flops at placement
@@ -1250,7 +1266,7 @@ runs the project's shift simulation on the routed netlist of each level of
 both steppings, the netlists of the hand-off. It passes a pattern through
 every chain, with each lane at the top replaced by one flip-flop a chain,
 and requires each chain to keep its length and its flip-flops' stitched
-order. Every chain of run 52's four netlists passed it, in ``make
+order. Every chain of run 53's four netlists passed it, in ``make
 scan-final-a0`` and ``make scan-final-b0``.
 
 10. Throughput
@@ -1477,10 +1493,12 @@ treated as listed below.
 
 Both limits are judged by ``checks/eco_check.py`` against the A0 DEF
 (``make b0-check-lane``, ``make b0-check-top``), whose base holds the
-macros. The lane of run 35 has 62,408 instances by that count, 10 of them
-memories, and the top of run 44 has 82,811, six of them lanes (run 39: 82,670). The
-sign-off goals of B0 leave the macros out and are 3,119 in the lane, 5%
-of run 35's 62,398, and 4,133 at the top, 5% of run 39's 82,664.
+macros. The lane of run 53 has 74,599 instances by that count, 10 of them
+memories, and the top 83,677, six of them lanes. The sign-off goals of B0
+leave the macros out and are 3,119 in the lane, 5% of run 35's 62,398,
+and 4,133 at the top, 5% of run 39's 82,664. They are tighter than 5% of
+run 53's counts without the macros (3,729 of 74,589 and 4,183 of
+83,671).
 
 12.3 Method
 -----------
@@ -1547,40 +1565,44 @@ fix inside the lane is copied into all six.
 -------------------
 
 The A0 builds stand as follows against the B0 limits, each on OpenRCX's
-extraction as the first B0 round reads it. The lane is that of run 35
-(the same as run 22) and the top that of run 44, which has the grid of
-section 8.1, a trimmed delay chain at each lane's clock pin (section 7.8)
-and every other M7 track over the lanes blocked (section 7.5).
+extraction as the first B0 round reads it. Both levels are those of
+run 53, whose top has the grid of section 8.1, a trimmed delay chain at
+each lane's clock pin (section 7.8), every other M7 track over the lanes
+blocked (section 7.5) and the port band's own logic in the band
+(section 7.4).
 
-.. table:: A0 against the B0 limits
+.. table:: A0 against the B0 limits, run 53
 
    ===================================== ========================== ==========================
-   Figure                                Lane, run 35               Top, run 44
+   Figure                                Lane                       Top
    ===================================== ========================== ==========================
-   Hold slack at FF, 10 ps uncertainty   +11.69 ps                  +8.37 ps
-   Worst data transition at SS           98.2 ps                    113.9 ps
-   Pins over 110 ps                      0                          2
-   Setup slack at SS                     +25.79 ps                  +16.37 ps
+   Hold slack at FF, 10 ps uncertainty   +12.35 ps                  +4.87 ps
+   Worst data transition at SS           99.2 ps                    104.8 ps
+   Pins over 110 ps                      0                          0
+   Setup slack at SS                     +44.78 ps                  +20.27 ps
    ===================================== ========================== ==========================
 
-Hold meets the B0 uncertainty at both levels without repair, so the
-second stepping's work is the top's transition over the north row of
-lanes (section 7.5). On run 39, before the M7 tracks were blocked, the
-top read 139.0 ps with 15 pins over 110 ps. The lane placements' clock
-arrivals and the hold left at their ports are listed below.
+Hold meets the B0 uncertainty and transition meets 110 ps at both levels
+without repair. The round still repairs to its aim of 100 ps (section
+12.3). In run 53 it left the lane unchanged, and at the top it resized
+three drivers and widened three nets, which took the four pins over
+100 ps to one at 104.2 ps (``rebuffer11215/A``) and left setup and hold
+as they were. On run 39, before the M7 tracks were blocked, the top read
+139.0 ps with 15 pins over 110 ps. The lane placements' clock arrivals
+and the hold left at their ports are listed below.
 
-.. table:: Lane placements at the top, run 44, hold uncertainty 10 ps
+.. table:: Lane placements at the top, run 53, hold uncertainty 10 ps
 
    =============== =========== =========== ============ ============ ============ ============
    Placement       Arrival,    Arrival,    Hold into    Hold out of  Hold into    Hold out of
                    SS          FF          lane, FF     lane, FF     lane, SS     lane, SS
    =============== =========== =========== ============ ============ ============ ============
-   ``g_lane[0]``   438.4 ps    247.2 ps    +72.4 ps     +92.7 ps     +161.1 ps    +223.1 ps
-   ``g_lane[1]``   435.7 ps    250.2 ps    +73.2 ps     +25.3 ps     +165.8 ps    +54.5 ps
-   ``g_lane[2]``   436.0 ps    245.4 ps    +80.9 ps     +83.1 ps     +185.7 ps    +189.0 ps
-   ``g_lane[3]``   436.9 ps    244.8 ps    +73.6 ps     +107.6 ps    +184.9 ps    +238.7 ps
-   ``g_lane[4]``   435.1 ps    249.8 ps    +63.4 ps     +14.1 ps     +178.6 ps    +40.2 ps
-   ``g_lane[5]``   434.4 ps    247.3 ps    +69.0 ps     +118.3 ps    +169.3 ps    +235.7 ps
+   ``g_lane[0]``   499.6 ps    277.2 ps    +70.4 ps     +75.1 ps     +163.2 ps    +172.0 ps
+   ``g_lane[1]``   503.5 ps    275.4 ps    +79.6 ps     +24.2 ps     +186.4 ps    +70.5 ps
+   ``g_lane[2]``   497.7 ps    273.8 ps    +71.6 ps     +133.9 ps    +159.4 ps    +282.2 ps
+   ``g_lane[3]``   499.0 ps    276.7 ps    +69.5 ps     +110.8 ps    +164.4 ps    +232.7 ps
+   ``g_lane[4]``   503.7 ps    275.6 ps    +69.5 ps     +19.2 ps     +168.8 ps    +64.3 ps
+   ``g_lane[5]``   498.7 ps    275.5 ps    +65.0 ps     +104.7 ps    +151.1 ps    +216.1 ps
    =============== =========== =========== ============ ============ ============ ============
 
 The table gives each placement's clock arrival at its ``clk`` pin, the
@@ -1590,11 +1612,11 @@ the lane to the top's registers. The top's netlist is timed in
 functional mode on OpenRCX's extraction of its layout as the B0 round
 reads it, with the lane's views, so the lane's own part of each path is
 that of its timing view (``make b0-port-hold`` with ``PORT_HOLD_SPEF``
-set to that extraction). The arrivals spread over 4.0 ps at SS and
-5.4 ps at FF, since the trim of section 7.8 evened the chains. The least
-slack is on the outputs of ``g_lane[4]`` (+14.1 ps at FF) and
-``g_lane[1]`` (+25.3 ps), and every path into a lane keeps more than
-60 ps at FF. The top's own worst hold end reads +8.4 ps at FF.
+set to that extraction). The arrivals spread over 6.0 ps at SS and
+3.4 ps at FF, since the trim of section 7.8 evened the chains. The least
+slack is on the outputs of ``g_lane[4]`` (+19.2 ps at FF) and
+``g_lane[1]`` (+24.2 ps), and every path into a lane keeps more than
+60 ps at FF. The top's own worst hold end reads +4.9 ps at FF.
 
 12.6 Checks
 -----------
@@ -1639,9 +1661,11 @@ The scripts do not yet do the following.
   north row of lanes under 110 ps on their own. The router keeps the
   least width of a wider rule on M4 to M7, a rule of wider spacing pushed
   neighbouring nets into detours (run 37), and resizing their drivers left
-  55 pins over the limit in the first trials. The A0 flow's blocked M7
-  tracks (section 7.5) took the top's worst pin to 113.9 ps (run 44), and
-  one resize in the round took it to 109.9 ps, 0.1 ps under the limit.
+  55 pins over the limit in the first trials. With the A0 flow's blocked
+  M7 tracks (section 7.5) and the band's own logic placed in the band
+  (section 7.4), the top's worst pin reads 104.8 ps on the round's
+  extraction (run 53), and the round's resizes took the worst to
+  104.2 ps.
 - A round is taken back when it leaves more pins over the limit, a worse
   pin over it, new hold misses or setup under zero, but the round does not
   look for a smaller change in its place.
@@ -1654,7 +1678,8 @@ The scripts do not yet do the following.
 - The sign-off goals leave the macros out, unlike ``eco_check.py``.
 - An unchanged level's B0 sign-off stops on its frozen check, which
   refuses a final layout equal to its start, and its goals, which read
-  that check's figures. The lane's B0 stands so, with ``make
-  b0-check-lane`` and ``make equiv-b0-lane`` in their place.
+  that check's figures. The lane's B0 of run 53 changes no cell, so its
+  sign-off stands so, with ``make b0-check-lane`` and ``make
+  equiv-b0-lane`` in their place.
 - Orientation changes are not counted, and the SLVT share has not been
   checked on a B0 layout.

@@ -99,7 +99,7 @@ extraction::
 The lane floorplan sizes the core for 53% utilization, and the changed
 lane has 10,627 um2 of cells against run 35's 9,088, so its die grew
 from 254.4 x 127.4 um to 263.7 x 131.8 um. The top's floorplan places six
-such lanes and grew from 786.3 x 393.1 um to 813.7 x 406.8 um (331,029
+such lanes and grew from 786.3 x 393.1 um to 813.7 x 406.8 um (331,031
 um2, against 310,000). The recorded figures that the record check reads
 are the earlier RTL's. Setup (+45.0 ps), hold (+17.4 ps), LVS, DRC,
 equivalence and the other checks passed.
