@@ -106,7 +106,7 @@ puts "Port band: [llength $held] registers held over their pins"
 
 # Left to the placer, the muxes in front of the band registers and the inverters
 # and buffers between them and the output pins went to the spine, so each bit of a
-# stream crossed the north row of lanes up to four times (run 53: 3,629 nets
+# stream crossed the north row of lanes up to four times (run 52: 3,629 nets
 # between band and spine for about 1,100 stream bits). The registers named by
 # PORT_BAND_REGISTERS (the egress skid buffer) join the band, and so does every
 # cell whose outputs reach only band cells and band pins. Each is held at the mean
