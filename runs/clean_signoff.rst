@@ -183,3 +183,50 @@ MD5 of this run's, and ``make equiv-b0-lane`` and ``make equiv-b0-top``
 proved them equal to A0's again. CI passed all 17 steps at 9c7a51b from
 a clean clone with an empty HOME in 556 s.
 
+
+4. Both steppings of run 53 in one ``make signoff``
+====================================================
+
+``make signoff`` ran in a clean clone of commit af70349, the RTL of
+commit 956c850 with the outlines locked for it, from 00:02 on 24
+December 2026, alone on the machine except for one CI run of ten minutes
+during the top's sign-off. It rebuilt both A0 levels to GDS by 00:16 and
+both B0 levels by the B0 rounds by 00:26. The A0 DEF, netlist and GDS of
+both levels and the B0 top's DEF and netlist have the MD5 of the working
+build's run 53, so the figures of ``runs/rtl_change.rst``, sections 4
+and 5, are those of this layout.
+
+The lane's sign-off took 18 minutes, and the top's, against that lane's
+report and views, 2 h 4 min::
+
+   PASS  mutants      2 of 2 items passed, 1076 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS zfa_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   PASS  lvs          7 of 7 items passed, 1813 s
+   PASS  slack        42 of 42 items passed, 3229 s
+   PASS  drc          3 of 3 items passed, 3840 s
+   PASS  ir           2 of 2 items passed, 6340 s
+   PASS  routing      6 of 6 items passed, 7430 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS zfa_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's LVS and routing found no short and no open, and its worst data
+pin at SS is 104.8 ps::
+
+   lvs opens: 0 of 86178 nets open
+   routing rules: 0 violations
+   slew/func/SS: 0 pins over; worst rebuffer58721/A 0.1048 ns (at most 0.16)
+   drop/VDD: 1.4869 % (at most 2), 10.4 mV at g_lane[4].u_lane
+
+Setup is +20.192 ps at SS and hold +9.922 ps at FF, with power
+457.71 mW and 1.6266 m of wire, the figures recorded for run 53 in
+``runs/signoff.csv``. Flat timing passed its four checks (setup +27.8 ps,
+hold +7.8 ps functional and +9.2 ps shift), the fifteen target lines
+passed (hold cells 5.99% of the lane's cell area and 7.04% of the top's,
+counted by master), every chain of both final netlists shifted (16 in
+the lane, 112 at the top), and both breaks of ``scan-final-bad`` failed
+as they should.

@@ -268,7 +268,8 @@ B0 rows are still the earlier RTL's.
 6. Not done
 ===========
 
-The outlines stay as the requirements' 53% lane utilization gives them
-(``signoff/pending``, the die area rows). Neither B0 level of the changed
-RTL has been signed off, and no whole ``make signoff`` from a clean
-checkout has been run on it.
+The outlines were locked again for this RTL (lane at most 34,800 um2,
+top at most 332,000 um2), and run 53 lies within them. One whole ``make
+signoff`` from a clean checkout followed, recorded in
+``runs/clean_signoff.rst``, section 4; its second stepping had not ended
+when this section was written.

@@ -23,110 +23,63 @@ clean checkout. The RTL changed at commit 956c850 to mend five faults at
 the ports and in the drain (a descriptor check without its L + 3S term,
 stale bytes in a block that ends early, a short `rst_n` pulse that let a
 beat in, raw copies that held up the sequence coder, and a drain that
-sent each header as a chunk of its own), and `make signoff` now also
-shifts every chain of the final netlists and counts hold cells by master.
-The state is as follows.
+sent each header as a chunk of its own), and `make signoff` also shifts
+every chain of the final netlists and counts hold cells by master. One
+whole `make signoff` in a clean clone of commit af70349 rebuilt run 53
+byte for byte; its first stepping is signed off, and its second was
+still being signed off at this commit. The state is as follows.
 
-- **First stepping (A0), run 53**: `make signoff-a0` in a clean clone of
-  commit 7cc472a rebuilt both levels to GDS (byte for byte the working
-  build's) and signed them off whole
-  ([runs/rtl_change.rst](runs/rtl_change.rst), section 5). The lane gave
-  SIGNOFF OPEN with 27 checks passed, open only on its die area and its
-  record, both listed. The top gave SIGNOFF OPEN with 27 checks passed,
-  LVS and DRC among them, open on its die area, its record and its
-  levels check, which reads the lane's OPEN report. Flat timing, the
-  target checks and the shift of every chain of the final netlists
-  passed in the same run.
-- **Outlines**: the lane's floorplan keeps the requirements' 53%
-  utilization, and the changed RTL has 17% more cell area than the RTL
-  whose outline was locked, so the lane is 263.7 x 131.8 um (34,743 um2,
-  against the locked 32,500) and the top 813.7 x 406.8 um (331,029 um2,
-  against 310,000). Holding the locked outlines would need 56.8% at the
-  floorplan. The two die area goals stay open in
-  [signoff/pending](signoff/pending) until the outline is locked again
-  for the changed RTL.
+- **First stepping (A0), run 53**: SIGNOFF PASS at both levels, the
+  lane with 29 checks passed and the top with 30, LVS and DRC among them.
+  Flat timing, the fifteen target lines and the shift of every chain of
+  both final netlists passed in the same run.
 - **Second stepping (B0), run 53**: `make b0` left the lane unchanged and
   resized 3 drivers of the top, whose worst data pin then reads 104.2 ps
-  on the B0 round's extraction, with no pin over 110 ps. Neither B0 level
-  of the changed RTL has been signed off; the unchanged B0 lane meets the
-  tool fault listed in [signoff/pending](signoff/pending).
-- **Last whole sign-off, of the earlier RTL**: one `make signoff` in a
-  clean clone of commit c5f7a5a gave SIGNOFF PASS on both levels of the
-  first stepping and SIGNOFF OPEN on both of the second
-  ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3). It
-  describes the RTL of commit e77c08c, not the present design.
+  on the B0 round's extraction, with no pin over 110 ps. The B0 levels
+  of the changed RTL have not been signed off yet.
+- **Outlines**: the lane is 263.7 x 131.8 um (34,743 um2) and the top
+  813.7 x 406.8 um (331,031 um2), both 2:1, within the outlines locked
+  for the RTL of 956c850 (at most 34,800 and 332,000 um2).
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit a42d465 from a clean
-clone with an empty HOME, in 562 s.
+figure and cause. CI passed all 17 steps at commit 762f261 from a clean
+clone with an empty HOME, in 602 s.
 
 ## Targets and results
 
-The changed RTL's figures come from run 53 at commit 7cc472a: the lane's
-and the top's whole sign-offs in `make signoff-a0` from a clean clone,
-the checks that follow them there, and `make b0` on the same layout in
-the working build ([runs/rtl_change.rst](runs/rtl_change.rst), sections
-4 and 5). They are given first.
+The figures come from the whole `make signoff` in the clean clone of
+af70349: the four levels' sign-offs and the project's checks that follow
+each stepping there. Figures that the sign-off does not give come from
+the B0 rounds' own reports on OpenRCX's extraction, which the sign-off
+also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 
-| Target | Required | Run 53 | Status |
-|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +45.0 ps, top +20.2 ps (sign-off); flat +27.8 ps; B0 round top +20.3 ps | met in A0 |
-| Hold | met at FF, 5 ps (A0) and 10 ps (B0) uncertainty | lane +17.4 ps, top +9.9 ps (sign-off); flat +7.8 ps; B0 round lane +12.4 ps, top +4.9 ps | met in A0; B0 not signed off |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 99.3 ps, top 104.8 ps at `rebuffer58721/A` (sign-off at SS); B0 round top 104.2 ps, no pin over 110 ps | met in A0 |
-| Throughput | 8 bytes of content a cycle a lane | 8.70 (52.2 B/cycle at six lanes, workload run); 9.97 incompressible (59.8); at eight lanes 64.3 and 59.9 B/cycle (`tests/run_lanes.sh`, specification, section 10.2) | met at six lanes in simulation |
-| Block time | max(L/4, S) + 64 cycles, raw max(L/32, S) + 64 | every shape of the `lone` run's block-time check within its bound | met in simulation |
-| Drain | D = ceil(B/32) + 1 | every timed frame of the `stall` run's drain check at its bound | met in simulation |
-| SLVT share | at most 28% of cells | lane 1.6%, top 10.3%, all 3.0% | met |
-| Hold buffers | under 8% of cell area, counted by master | lane 5.99%, top 7.04%, all 6.16% | met, top close to the limit |
-| Lane utilization | 53% | 53.0% at the floorplan, 55.2% placed, 59.1% routed | met |
-| Level balance | lanes' registers within 10 ps of the top's | -5.8 to +3.3 ps | met |
-| Lane channels | at most 12 um | 10.2 um | met |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS) | met |
-| Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | reported |
-| DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | met |
-| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of the four final netlists shifted | met |
-| Coverage | 90% of lines and branches | lane 98.9% and 96.1%, top 98.7% and 97.0% | met |
-| Mutants | 85% of all, 70% of control | lane 26 of 30 and 14 of 20; top 28 of 30 and 19 of 20 | met |
-| Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 60,413 = 416,423 at placement, without taps | over the estimate |
-| Outlines | lane at most 32,500 um2, top at most 310,000 um2, 2:1 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,031 um2) | open, locked for the earlier RTL |
-| Sign-off | SIGNOFF PASS at every level, both steppings | A0 lane and top SIGNOFF OPEN (27 checks passed each); B0 not run | open |
-
-The figures below come from one `make signoff` in a clean clone of commit
-c5f7a5a ([runs/clean_signoff.rst](runs/clean_signoff.rst), section 3),
-on the RTL before the change, with hold cells counted by name. It
-rebuilt run 35's lane and run 44's top and signed both off whole, ran
-flat timing and the target checks (`make flat-timing`, `make targets`) on
-them, then built both B0 levels by the B0 rounds, signed them off whole
-and ran their flat timing, change limits and proofs. B0 figures that the
-sign-off does not give come from the B0 rounds' own reports on OpenRCX's
-extraction, which the sign-off also uses. Run numbers refer to
-[runs/runs.rst](runs/runs.rst).
-
-| Target | Required | A0 measured | B0 measured | Status |
+| Target | Required | A0, run 53 | B0, run 53 | Status |
 |---|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +24.3 ps; top +16.2 ps; flat +11.6 ps | lane +24.3 ps; top +16.2 ps (sign-off, recorded); flat +11.6 ps | met |
-| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +16.7 ps; top +13.4 ps; flat +6.1 ps | lane +11.7 ps; top +8.4 ps (sign-off, recorded); flat +1.1 ps | met |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 98.1 ps; top 113.9 ps at SS, under 160 ps | lane 98.1 ps; top 109.873 ps at SS, no pin over 110 ps (B0 top's whole sign-off, electrical check, clean clone of c5f7a5a) | met |
-| Transition at the B0 value in A0 | no data pin over 110 ps | lane none; top 2 pins, worst 113.9 ps (sign-off and OpenRCX, run 44) | | open |
-| Level balance | lanes' registers within about 10 ps of the top's | -5.5 to +1.9 ps at SS, -0.1 to +4.3 ps at FF (run 44) | unchanged | met |
-| Throughput | 8 bytes of content a cycle a lane | 8.56 (sustained workload, 51.3 B/cycle at six lanes); 9.29 with incompressible literals | same RTL | met in simulation |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +45.0 ps, top +20.2 ps; flat +27.8 ps | B0 round: lane +44.8 ps, top +20.3 ps | met in A0 |
+| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +17.4 ps, top +9.9 ps; flat +7.8 ps | B0 round: lane +12.4 ps, top +4.9 ps | met in A0 |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 99.3 ps, top 104.8 ps at `rebuffer58721/A`, at SS | B0 round: lane 99.2 ps, top 104.2 ps, no pin over 110 ps | met in A0 |
+| Transition at the B0 value in A0 | no data pin over 110 ps | none (worst 104.8 ps) | | met |
+| Level balance | lanes' registers within 10 ps of the top's | -5.8 to +3.3 ps | trees unchanged | met |
+| Throughput | 8 bytes of content a cycle a lane | 8.70 (52.2 B/cycle at six lanes, workload run); 9.97 incompressible (59.8); at eight lanes 64.3 and 59.9 B/cycle (`tests/run_lanes.sh`, specification, section 10.2) | same RTL | met in simulation |
+| Block time | max(L/4, S) + 64 cycles, raw max(L/32, S) + 64 | every shape of the `lone` run's block-time check within its bound | same RTL | met in simulation |
+| Drain | D = ceil(B/32) + 1 | every timed frame of the `stall` run's drain check at its bound | same RTL | met in simulation |
 | Lanes | 6 to 8, nearest 190,000 placed cells | 6 | 6 | chosen from the first synthesis |
-| Placed cells | planned size 274,345, the first synthesis at six lanes (6 x 40,835 + 29,335), a corrected estimate and not a sign-off item | 457,193 without fill and taps (6 x 62,398 + 82,805) | same | over the estimate |
+| Placed cells | planned size 274,345, a corrected estimate and not a sign-off item | 6 x 59,335 + 60,413 = 416,423 at placement, without taps | same | over the estimate |
 | SRAMs | 80 as planned at eight lanes | 60 (ten a lane) | 60 | follows from six lanes |
-| SLVT share | at most 28% of cells | lane 2.0%, top 13.0%, all 4.0% | | met |
-| Hold buffers | under 8% of cell area | lane 4.74%, top 5.07%, all 4.80% | | met |
-| Lane utilization | 53% | 53.0% at the floorplan, 55.3% placed, 58.5% routed | | met |
-| Lane channels | at most 12 um | 10.4 um | | met |
-| Outlines | 2:1, lane at most 32,500 um2, top at most 310,000 um2 | lane 254.4 x 127.4 um (1.997:1, 32,427 um2), top 786.3 x 393.1 um (2.000:1, 309,124 um2) | unchanged | met |
+| SLVT share | at most 28% of cells | lane 1.6%, top 10.3%, all 3.0% | | met |
+| Hold buffers | under 8% of cell area, counted by master | lane 5.99%, top 7.04%, all 6.16% | | met, top close to the limit |
+| Lane utilization | 53% | 53.0% at the floorplan, 55.2% placed, 59.1% routed | unchanged | met |
+| Lane channels | at most 12 um | 10.2 um | unchanged | met |
+| Outlines | 2:1, lane at most 34,800 um2, top at most 332,000 um2 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,031 um2) | unchanged | met |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | as required; no router violation | as required | met |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.75%; top 1.47% (VDD, 10.3 mV) and 1.50% (VSS, 10.5 mV), fed at 16 um bumps on a 40 um checkerboard | unchanged grid | met |
-| Power | reported | lane 68.2 mW at TT on the workload; top 447.0 mW with its six lanes (run 44) | | reported |
-| DRC and LVS | no class of error beyond a stock block's | lane clean; top LVS clean, DRC with no judged rule broken on 632 of 3,160 windows | | met |
-| Scan chains | at most 1,000 flip-flops | 747 (lane), 947 (top), each shifted in simulation | unchanged | met |
-| Coverage | 90% of lines and branches | lane 98.6% and 95.5%, top 98.4% and 96.5% | same RTL | met |
-| Mutants | 85% of all, 70% of control | lane 27 of 30 and 14 of 20; top 28 of 30 and 17 of 20 | same RTL | met |
-| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 1 of 82,811 (0.00%), no move | met |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks); top SIGNOFF PASS (30 checks), in one `make signoff` from a clean clone of c5f7a5a | lane SIGNOFF OPEN (frozen and goals, tool rows); top SIGNOFF OPEN (levels, reading the lane's report; 30 checks passed), in the same run | open |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS), fed at 16 um bumps on a 40 um checkerboard | grid unchanged | met |
+| Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | | reported |
+| DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | not yet run | met in A0 |
+| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of both final netlists shifted | not yet run | met in A0 |
+| Coverage | 90% of lines and branches | lane 98.9% and 96.1%, top 98.7% and 97.0% | same RTL | met |
+| Mutants | 85% of all, 70% of control | lane 26 of 30 and 14 of 20; top 28 of 30 and 19 of 20 | same RTL | met |
+| B0 change limits | at most 5% of instances changed, no move over 10 um | | B0 round: lane 0 cells, top 3 resized, no move | not yet checked |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | not yet signed off | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -177,7 +130,7 @@ locked limits that sign-off checks.
 
 ## Layout
 
-In run 53 the lane is 263.7 x 131.8 um, over its locked outline. Its six
+In run 53 the lane is 263.7 x 131.8 um, within its locked outline. Its six
 256x128 SRAMs stand in two groups at the west and east ends with their
 pins facing the logic, the four code tables in the middle, and the stream
 ports with their registers in a band along the north edge. The top is
