@@ -33,14 +33,11 @@ and 5.
    ========= ======= ================================================ ==========================================
    Stepping  Level   Build                                            Sign-off
    ========= ======= ================================================ ==========================================
-   A0        Lane    Run 53 (the same DEF and views as run 52)        SIGNOFF OPEN, run 53: 27 checks passed,
-                                                                      open only on die area and record, which
-                                                                      read a limit and recorded figures since
-                                                                      renewed
-   A0        Top     Run 53, with the grid of section 5, the logic    SIGNOFF OPEN, run 53: 27 checks passed,
-                     that serves only the port registers placed with  open only on die area and record, as for
-                     them in the north band, trimmed delay chains at  the lane, and on levels, which reads the
-                     the lanes' clock pins, M3 and M5 closed in the   lane's report
+   A0        Lane    Run 53 (the same DEF and views as run 52)        SIGNOFF PASS, 29 checks
+   A0        Top     Run 53, with the grid of section 5, the logic    SIGNOFF PASS, 30 checks
+                     that serves only the port registers placed with
+                     them in the north band, trimmed delay chains at
+                     the lanes' clock pins, M3 and M5 closed in the
                      channels and every other M7 track over the
                      lanes blocked
    B0        Lane    B0 round on run 53, which changed no cell, so    Not signed off
