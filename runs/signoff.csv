@@ -16,23 +16,23 @@ zfa_lane,setup_slack_ns,0.045033
 zfa_lane,synth_cells,49667
 zfa_lane,timed_endpoints,56008
 zfa_lane,wire_length_um,552010
-zfa_lane_b0,bench_bytes_per_cycle,51.336
-zfa_lane_b0,bench_cycles,6383
-zfa_lane_b0,bench_incompressible_bytes_per_cycle,55.737
+zfa_lane_b0,bench_bytes_per_cycle,52.203
+zfa_lane_b0,bench_cycles,6277
+zfa_lane_b0,bench_incompressible_bytes_per_cycle,59.839
 zfa_lane_b0,bench_lanes,6
-zfa_lane_b0,cell_area_um2,9088.34
-zfa_lane_b0,core_area_um2,32015.6
-zfa_lane_b0,die_area_um2,32426.9
-zfa_lane_b0,die_aspect,1.99661
+zfa_lane_b0,cell_area_um2,10626.8
+zfa_lane_b0,core_area_um2,34316.8
+zfa_lane_b0,die_area_um2,34742.7
+zfa_lane_b0,die_aspect,2.00123
 zfa_lane_b0,excepted_endpoints,32
 zfa_lane_b0,exceptions,4
-zfa_lane_b0,hold_slack_ns,0.011685
+zfa_lane_b0,hold_slack_ns,0.01242
 zfa_lane_b0,period_ns,1
-zfa_lane_b0,power_mw,68.237
-zfa_lane_b0,setup_slack_ns,0.02434
-zfa_lane_b0,synth_cells,41174
-zfa_lane_b0,timed_endpoints,50642
-zfa_lane_b0,wire_length_um,473032
+zfa_lane_b0,power_mw,69.9816
+zfa_lane_b0,setup_slack_ns,0.045033
+zfa_lane_b0,synth_cells,49667
+zfa_lane_b0,timed_endpoints,56008
+zfa_lane_b0,wire_length_um,552010
 zfa_top,bench_bytes_per_cycle,52.203
 zfa_top,bench_cycles,6277
 zfa_top,bench_incompressible_bytes_per_cycle,59.839
