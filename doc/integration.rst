@@ -40,8 +40,10 @@ and 5.
                      the lanes' clock pins, M3 and M5 closed in the
                      channels and every other M7 track over the
                      lanes blocked
-   B0        Lane    B0 round on run 53, which changed no cell, so    Not signed off
-                     the layout is that of A0
+   B0        Lane    B0 round on run 53, which changed no cell, so    SIGNOFF OPEN, 27 checks passed, open on
+                     the layout is that of A0                         frozen and goals, which stop on a layout
+                                                                      equal to its start, and on its record,
+                                                                      whose figures were renewed from it
    B0        Top     Two B0 rounds on run 53: 3 cells resized, 3      Not signed off
                      nets widened, no move
    ========= ======= ================================================ ==========================================
@@ -223,7 +225,7 @@ for hold, with the stepping's own hold uncertainty.
    ========= ======= ================ ================ ======================== ======================================
    A0        Lane    +45.0 ps         +17.4 ps         99.3 ps                  Sign-off, run 53
    A0        Top     +20.2 ps         +9.9 ps          104.8 ps                 Sign-off, run 53
-   B0        Lane    +44.8 ps         +12.4 ps         99.2 ps                  B0 round on run 53, OpenRCX
+   B0        Lane    +45.0 ps         +12.4 ps         99.3 ps                  Sign-off, run 53
    B0        Top     +20.3 ps         +4.9 ps          104.2 ps                 B0 round on run 53, OpenRCX
    ========= ======= ================ ================ ======================== ======================================
 
@@ -318,7 +320,7 @@ figures are listed below.
    A0        Lane    0.57% (4.0 mV) on each rail                   1.0%   Sign-off, run 53
    A0        Top     1.49% (10.4 mV) on VDD and 1.38% (9.7 mV) on  2.0%   Sign-off, run 53
                      VSS
-   B0        Lane    The layout of A0, unchanged                   1.0%
+   B0        Lane    0.57% (4.0 mV) on each rail                   1.0%   Sign-off, run 53
    B0        Top     The grid of A0, unchanged                     2.0%
    ========= ======= ============================================= ====== ==================================
 
