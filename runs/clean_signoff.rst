@@ -230,3 +230,31 @@ passed (hold cells 5.99% of the lane's cell area and 7.04% of the top's,
 counted by master), every chain of both final netlists shifted (16 in
 the lane, 112 at the top), and both breaks of ``scan-final-bad`` failed
 as they should.
+
+The B0 rounds left the lane unchanged and resized 3 drivers of the top.
+The B0 lane's sign-off, in 18 minutes, and the B0 top's, in 2 h 26 min::
+
+   OPEN  frozen       0 of 1 items passed, 18 s
+   OPEN  goals        3 of 7 items passed, 0 s
+   OPEN  record       10 of 19 items passed, 0 s
+   SIGNOFF OPEN zfa_lane_b0 (not signed off): 27 passed; open: frozen, goals, record; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       8 of 8 items passed, 501 s
+   PASS  lvs          7 of 7 items passed, 5610 s
+   PASS  routing      6 of 6 items passed, 7891 s
+   PASS  drc          3 of 3 items passed, 8754 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail zfa_lane: build/signoff/zfa_lane_b0/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        8 of 8 items passed, 0 s
+   OPEN  record       15 of 22 items passed, 0 s
+   SIGNOFF OPEN zfa_top_b0 (not signed off): 29 passed; open: levels, record; not applicable: antenna, rebuilt, faults
+
+The B0 lane's frozen check stopped again with ``frozen.start is the
+final layout itself``, and its goals, which read that check's figures,
+with it (the tool rows of ``signoff/pending``). Both records failed on
+the rows of the layout before the RTL change, which were listed as
+pending; ``runs/signoff.csv`` now holds this run's B0 figures for both
+levels. The B0 top's figures are setup +20.192 ps at SS, hold +4.922 ps
+at FF with 10 ps of uncertainty, worst data pin 104.1 ps at
+``rebuffer11215/A`` against 110 ps, static drop 1.49% (VDD) and 1.38%
+(VSS), power 457.71 mW, and 3 of 83,671 cells changed with no move.

@@ -271,5 +271,6 @@ B0 rows are still the earlier RTL's.
 The outlines were locked again for this RTL (lane at most 34,800 um2,
 top at most 332,000 um2), and run 53 lies within them. One whole ``make
 signoff`` from a clean checkout followed, recorded in
-``runs/clean_signoff.rst``, section 4; its second stepping had not ended
-when this section was written.
+``runs/clean_signoff.rst``, section 4. It signed off both A0 levels;
+the B0 lane stops on the sign-off tool's frozen and goals checks, and
+the B0 top on its levels check, which reads that lane's report.

@@ -52,23 +52,23 @@ zfa_top,setup_slack_ns,0.020192
 zfa_top,synth_cells,33438
 zfa_top,timed_endpoints,64348
 zfa_top,wire_length_um,1.62659e+06
-zfa_top_b0,bench_bytes_per_cycle,51.336
-zfa_top_b0,bench_cycles,6383
-zfa_top_b0,bench_incompressible_bytes_per_cycle,55.737
+zfa_top_b0,bench_bytes_per_cycle,52.203
+zfa_top_b0,bench_cycles,6277
+zfa_top_b0,bench_incompressible_bytes_per_cycle,59.839
 zfa_top_b0,bench_lanes,6
-zfa_top_b0,bytes_per_cycle_per_lane,8.556
-zfa_top_b0,cell_area_um2,11785
-zfa_top_b0,cells_changed,1
-zfa_top_b0,core_area_um2,204941
-zfa_top_b0,die_area_um2,309129
+zfa_top_b0,bytes_per_cycle_per_lane,8.7005
+zfa_top_b0,cell_area_um2,12029.5
+zfa_top_b0,cells_changed,3
+zfa_top_b0,core_area_um2,219546
+zfa_top_b0,die_area_um2,331031
 zfa_top_b0,die_aspect,2
 zfa_top_b0,excepted_endpoints,572
 zfa_top_b0,exceptions,20
-zfa_top_b0,hold_slack_ns,0.008365
+zfa_top_b0,hold_slack_ns,0.004922
 zfa_top_b0,max_delays_ns,11
 zfa_top_b0,period_ns,1
-zfa_top_b0,power_mw,446.981
-zfa_top_b0,setup_slack_ns,0.016152
-zfa_top_b0,synth_cells,33364
+zfa_top_b0,power_mw,457.714
+zfa_top_b0,setup_slack_ns,0.020192
+zfa_top_b0,synth_cells,33438
 zfa_top_b0,timed_endpoints,64348
-zfa_top_b0,wire_length_um,1.55693e+06
+zfa_top_b0,wire_length_um,1.6266e+06

@@ -26,17 +26,25 @@ beat in, raw copies that held up the sequence coder, and a drain that
 sent each header as a chunk of its own), and `make signoff` also shifts
 every chain of the final netlists and counts hold cells by master. One
 whole `make signoff` in a clean clone of commit af70349 rebuilt run 53
-byte for byte; its first stepping is signed off, and its second was
-still being signed off at this commit. The state is as follows.
+byte for byte, gave SIGNOFF PASS on both levels of the first stepping
+and SIGNOFF OPEN on both of the second
+([runs/clean_signoff.rst](runs/clean_signoff.rst), section 4). The state
+is as follows.
 
 - **First stepping (A0), run 53**: SIGNOFF PASS at both levels, the
   lane with 29 checks passed and the top with 30, LVS and DRC among them.
   Flat timing, the fifteen target lines and the shift of every chain of
   both final netlists passed in the same run.
 - **Second stepping (B0), run 53**: `make b0` left the lane unchanged and
-  resized 3 drivers of the top, whose worst data pin then reads 104.2 ps
-  on the B0 round's extraction, with no pin over 110 ps. The B0 levels
-  of the changed RTL have not been signed off yet.
+  resized 3 drivers of the top. The B0 lane gave SIGNOFF OPEN with 27
+  checks passed, open on the sign-off tool's frozen and goals checks,
+  which stop on a layout equal to its start (tool rows in
+  [signoff/pending](signoff/pending), tried again in this run), and on
+  its record. The B0 top gave SIGNOFF OPEN with 29 checks passed, LVS,
+  DRC and the frozen check among them (worst data pin 104.1 ps against
+  110 ps), open on its levels check, which reads the B0 lane's OPEN
+  report, and on its record. Both records held the earlier layout's
+  figures, listed as pending, and now hold this run's.
 - **Outlines**: the lane is 263.7 x 131.8 um (34,743 um2) and the top
   813.7 x 406.8 um (331,031 um2), both 2:1, within the outlines locked
   for the RTL of 956c850 (at most 34,800 and 332,000 um2).
@@ -55,9 +63,9 @@ also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 
 | Target | Required | A0, run 53 | B0, run 53 | Status |
 |---|---|---|---|---|
-| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +45.0 ps, top +20.2 ps; flat +27.8 ps | B0 round: lane +44.8 ps, top +20.3 ps | met in A0 |
-| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +17.4 ps, top +9.9 ps; flat +7.8 ps | B0 round: lane +12.4 ps, top +4.9 ps | met in A0 |
-| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 99.3 ps, top 104.8 ps at `rebuffer58721/A`, at SS | B0 round: lane 99.2 ps, top 104.2 ps, no pin over 110 ps | met in A0 |
+| Setup, 1.0 GHz | met at SS with 30 ps uncertainty and 5% OCV | lane +45.0 ps, top +20.2 ps; flat +27.8 ps | lane +45.0 ps, top +20.2 ps | met |
+| Hold | met at FF with 5 ps uncertainty (A0) and 10 ps (B0) | lane +17.4 ps, top +9.9 ps; flat +7.8 ps | lane +12.4 ps, top +4.9 ps | met |
+| Max transition | A0 160 ps data, 80 ps clock; B0 110 ps data | lane 99.3 ps, top 104.8 ps at `rebuffer58721/A`, at SS | lane 99.3 ps, top 104.1 ps at `rebuffer11215/A`, no pin over 110 ps | met |
 | Transition at the B0 value in A0 | no data pin over 110 ps | none (worst 104.8 ps) | | met |
 | Level balance | lanes' registers within 10 ps of the top's | -5.8 to +3.3 ps | trees unchanged | met |
 | Throughput | 8 bytes of content a cycle a lane | 8.70 (52.2 B/cycle at six lanes, workload run); 9.97 incompressible (59.8); at eight lanes 64.3 and 59.9 B/cycle (`tests/run_lanes.sh`, specification, section 10.2) | same RTL | met in simulation |
@@ -72,14 +80,14 @@ also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 | Lane channels | at most 12 um | 10.2 um | unchanged | met |
 | Outlines | 2:1, lane at most 34,800 um2, top at most 332,000 um2 | lane 263.7 x 131.8 um (34,743 um2), top 813.7 x 406.8 um (331,031 um2) | unchanged | met |
 | Routing layers | lane M1-M6, top M1-M7, power M8-M9 | as required; no router violation | as required | met |
-| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS), fed at 16 um bumps on a 40 um checkerboard | grid unchanged | met |
-| Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | | reported |
-| DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | not yet run | met in A0 |
-| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of both final netlists shifted | not yet run | met in A0 |
+| Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS), fed at 16 um bumps on a 40 um checkerboard | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS) | met |
+| Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | lane 70.0 mW, top 457.7 mW | reported |
+| DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | both levels clean (LVS 0 shorts, 0 opens at the top) | met |
+| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of both final netlists shifted | unchanged chains; B0 shift in the same run, after the sign-offs | met in A0 |
 | Coverage | 90% of lines and branches | lane 98.9% and 96.1%, top 98.7% and 97.0% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 26 of 30 and 14 of 20; top 28 of 30 and 19 of 20 | same RTL | met |
-| B0 change limits | at most 5% of instances changed, no move over 10 um | | B0 round: lane 0 cells, top 3 resized, no move | not yet checked |
-| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | not yet signed off | open |
+| B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 3 of 83,671 resized, no move (sign-off's frozen check) | met at the top; the lane's checks stop, `make b0-check-lane` stands in |
+| Sign-off | SIGNOFF PASS at every level, both steppings | lane SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks) | lane SIGNOFF OPEN (frozen, goals: tool rows; record), top SIGNOFF OPEN (levels; record) | open |
 
 Figures that rest on the memories' abstract views, which have a
 typical-corner Liberty only, are estimates.
@@ -158,13 +166,12 @@ steps from a clean clone with an empty HOME in 562 s.
 
 - `make layout` builds both levels of the first stepping (A0) to GDS in
   `build/`, each stage again only when the content of one of its inputs
-  changed. From an empty build folder it took 24 minutes on 8 cores and
-  gave run 35's lane and run 44's top byte for byte; in a clean clone of
-  commit c5f7a5a on a newer machine of 15 cores, with CI beside it, it
-  took 10 minutes.
+  changed. From an empty build folder in a clean clone of commit af70349,
+  on a machine of 15 cores and 47 GB, it took 14 minutes and gave run
+  53's layouts byte for byte.
 - `make b0` builds the second stepping (B0) of both levels from the A0
-  layouts by the ECO scripts in `eco/` (7 minutes after `make layout` on
-  the newer machine; the B0 top came out as in the records).
+  layouts by the ECO scripts in `eco/` (10 minutes after `make layout` in
+  the same clone, with the B0 top's DEF and netlist of the records).
 - `make signoff` builds both steppings and signs off all four levels with
   the machine's `signoff` command, the lane ahead of its top, then runs
   the project's own checks: flat timing and the target checks for each
