@@ -44,8 +44,10 @@ and 5.
                      the layout is that of A0                         frozen and goals, which stop on a layout
                                                                       equal to its start, and on its record,
                                                                       whose figures were renewed from it
-   B0        Top     Two B0 rounds on run 53: 3 cells resized, 3      Not signed off
-                     nets widened, no move
+   B0        Top     Two B0 rounds on run 53: 3 cells resized, 3      SIGNOFF OPEN, 29 checks passed, open on
+                     nets widened, no move                            levels, which reads the B0 lane's report,
+                                                                      and on its record, whose figures were
+                                                                      renewed from it
    ========= ======= ================================================ ==========================================
 
 1.1 What changes in B0
@@ -226,12 +228,13 @@ for hold, with the stepping's own hold uncertainty.
    A0        Lane    +45.0 ps         +17.4 ps         99.3 ps                  Sign-off, run 53
    A0        Top     +20.2 ps         +9.9 ps          104.8 ps                 Sign-off, run 53
    B0        Lane    +45.0 ps         +12.4 ps         99.3 ps                  Sign-off, run 53
-   B0        Top     +20.3 ps         +4.9 ps          104.2 ps                 B0 round on run 53, OpenRCX
+   B0        Top     +20.2 ps         +4.9 ps          104.1 ps                 Sign-off, run 53
    ========= ======= ================ ================ ======================== ======================================
 
 On OpenRCX's extraction the A0 top of run 53 has no data pin over the B0
 limit of 110 ps (worst 104.8 ps at ``rebuffer58721/A``, as at sign-off),
-and neither has B0 (worst 104.2 ps at ``rebuffer11215/A``). The worst
+and neither has B0 (worst 104.2 ps at ``rebuffer11215/A``, 104.1 ps at
+sign-off). The worst
 loads are those of nets from the port band to the spine that cross the
 north row of lanes, where no repeater can stand. Every other M7 track
 over the lanes is left empty, so that two such runs stand at least two
@@ -321,7 +324,8 @@ figures are listed below.
    A0        Top     1.49% (10.4 mV) on VDD and 1.38% (9.7 mV) on  2.0%   Sign-off, run 53
                      VSS
    B0        Lane    0.57% (4.0 mV) on each rail                   1.0%   Sign-off, run 53
-   B0        Top     The grid of A0, unchanged                     2.0%
+   B0        Top     1.49% (10.4 mV) on VDD and 1.38% (9.7 mV) on  2.0%   Sign-off, run 53
+                     VSS
    ========= ======= ============================================= ====== ==================================
 
 The grid and its drop budget are derived in the specification, section 8.

@@ -201,10 +201,11 @@ equivalence, and the steps that each one runs, are listed in
 
 No release has been made. Release 1.0 needs SIGNOFF PASS on all four
 configurations in one `make signoff` from a clean checkout. In such a run
-at c5f7a5a the first stepping's two levels passed, the second stepping's
-lane stopped on the sign-off tool's
-frozen and goals checks, and so the second stepping's top, whose levels
-check reads that lane's report, cannot pass either.
+at af70349 the first stepping's two levels passed, the second stepping's
+lane stopped on the sign-off tool's frozen and goals checks, which cannot
+pass a level that its B0 round left unchanged, and so the second
+stepping's top, whose levels check reads that lane's report, cannot pass
+either.
 
 ## Documents
 
