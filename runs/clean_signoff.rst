@@ -258,3 +258,13 @@ levels. The B0 top's figures are setup +20.192 ps at SS, hold +4.922 ps
 at FF with 10 ps of uncertainty, worst data pin 104.1 ps at
 ``rebuffer11215/A`` against 110 ps, static drop 1.49% (VDD) and 1.38%
 (VSS), power 457.71 mW, and 3 of 83,671 cells changed with no move.
+
+Flat timing of the B0 levels passed its eight checks (setup +27.8 ps at
+SS, hold +3.0 ps functional and +4.2 ps shift at FF with 10 ps of
+uncertainty), the B0 change limits passed at both levels (lane 0 of
+74,599 cells changed; top 3 of 83,677 resized, no move, worst transition
+104.2 ps), the bad input failed all five limits, both B0 netlists were
+proved equal to A0's, and every chain of both B0 netlists shifted.
+``make signoff`` ended after 6 h 1 min with a peak of 31.4 GB in one
+process (``/usr/bin/time -v``) and exit 2, since the two B0 levels are
+not SIGNOFF PASS.

@@ -50,8 +50,8 @@ is as follows.
   for the RTL of 956c850 (at most 34,800 and 332,000 um2).
 
 Every open item stands in [signoff/pending](signoff/pending) with its
-figure and cause. CI passed all 17 steps at commit 762f261 from a clean
-clone with an empty HOME, in 602 s.
+figure and cause. CI passed all 17 steps at commit 00acb04 from a clean
+clone with an empty HOME, in 594 s.
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ also uses. Run numbers refer to [runs/runs.rst](runs/runs.rst).
 | Static IR drop | 3% per rail (lane 1.0%, top 2.0%) | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS), fed at 16 um bumps on a 40 um checkerboard | lane 0.57%; top 1.49% (VDD) and 1.38% (VSS) | met |
 | Power | reported | lane 70.0 mW at TT on the workload; top 457.7 mW with its six lanes | lane 70.0 mW, top 457.7 mW | reported |
 | DRC and LVS | no class of error beyond a stock block's | both levels clean, no router violation left | both levels clean (LVS 0 shorts, 0 opens at the top) | met |
-| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of both final netlists shifted | unchanged chains; B0 shift in the same run, after the sign-offs | met in A0 |
+| Scan chains | at most 1,000 flip-flops, shifted on the final netlists | 831 (lane), 947 (top); every chain of both final netlists shifted | every chain of both B0 netlists shifted | met |
 | Coverage | 90% of lines and branches | lane 98.9% and 96.1%, top 98.7% and 97.0% | same RTL | met |
 | Mutants | 85% of all, 70% of control | lane 26 of 30 and 14 of 20; top 28 of 30 and 19 of 20 | same RTL | met |
 | B0 change limits | at most 5% of instances changed, no move over 10 um | | lane 0 cells; top 3 of 83,671 resized, no move (sign-off's frozen check) | met at the top; the lane's checks stop, `make b0-check-lane` stands in |
@@ -183,9 +183,9 @@ steps from a clean clone with an empty HOME in 562 s.
   `signoff` exits 0 on SIGNOFF OPEN too; every step runs, and the target
   fails if any level or check did. `make signoff-a0` and `make signoff-b0`
   take one stepping. On a 15-core machine with 47 GB a whole
-  `make signoff` from a clean clone took 4 h 29 min with a peak of
-  34.0 GB in one process, of which each top's sign-off took about 1 h
-  40 min, so two of them cannot run side by side there.
+  `make signoff` from a clean clone of af70349 took 6 h 1 min with a
+  peak of 31.4 GB in one process, of which each top's sign-off took
+  2 h 4 min to 2 h 26 min, so two of them cannot run side by side there.
 - `make handoff` gathers each stepping's GDS, LEF, Liberty at three
   corners, netlists, SPEF and constraints in `build/handoff`; after
   `make signoff` in the clean clone of c5f7a5a it wrote both steppings'
